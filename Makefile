@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco gds views all power-feeds picture-routed signoff signoff-run check-targets ci ci-flow ci-check ci-check-selftest print-placed-odb timing check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts route eco gds views all power-feeds check-power-feeds check-power-feeds-selftest picture-routed signoff signoff-run check-targets ci ci-flow ci-check ci-check-selftest print-placed-odb timing check-floorplan check-floorplan-selftest \
   picture clean-flow FORCE
 
 BUILD ?= build/flow
@@ -123,7 +123,7 @@ place: $(BUILD)/3_4_place.odb timing check-floorplan
 CTS_SETTINGS := FLOW_SDC SRAM_CLOCK_ADVANCE CLOCK_SLEW_LIMIT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_BUFFER_DISTANCE REPAIR_DONT_USE HOLD_MARGIN TREE_CORNERS
 $(HASH)/4_1_cts: $(HASH)/3_4_place FORCE
-	$(call stage_hash,flow/cts.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),$(CTS_SETTINGS),$(HASH)/3_4_place)
+	$(call stage_hash,flow/cts.tcl flow/clock_pins.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),$(CTS_SETTINGS),$(HASH)/3_4_place)
 $(BUILD)/4_1_cts.odb: $(HASH)/4_1_cts $(BUILD)/3_4_place.odb
 	CORNERS="$(TREE_CORNERS)" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
@@ -143,14 +143,15 @@ $(BUILD)/5_2_antenna.odb: $(HASH)/5_2_antenna $(BUILD)/5_1_grt.odb
 	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/5_2_antenna.log
 
 $(HASH)/5_3_route: $(HASH)/5_2_antenna FORCE
-	$(call stage_hash,flow/detail_route.tcl flow/load.tcl,ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS MAX_SIGNAL_LAYER RCX_RULES CORNER_CAPACITANCE,$(HASH)/5_2_antenna)
+	$(call stage_hash,flow/detail_route.tcl flow/route_rounds.tcl flow/load.tcl,ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS MAX_SIGNAL_LAYER RCX_RULES CORNER_CAPACITANCE,$(HASH)/5_2_antenna)
 $(BUILD)/5_3_route.odb: $(HASH)/5_3_route $(BUILD)/5_2_antenna.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_3_route.log
 
 # ECO: the last repair on the routed database, with its extracted parasitics
-ECO_SETTINGS := FLOW_SDC REPAIR_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN TREE_CORNERS
+ECO_SETTINGS := FLOW_SDC REPAIR_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_LIMIT CTS_BUFFERS \
+  ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS TREE_CORNERS
 $(HASH)/5_4_eco: $(HASH)/5_3_route FORCE
-	$(call stage_hash,flow/eco.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),$(ECO_SETTINGS),$(HASH)/5_3_route)
+	$(call stage_hash,flow/eco.tcl flow/clock_pins.tcl flow/route_rounds.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),$(ECO_SETTINGS),$(HASH)/5_3_route)
 $(BUILD)/5_4_eco.odb: $(HASH)/5_4_eco $(BUILD)/5_3_route.odb
 	CORNERS="$(TREE_CORNERS)" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 
@@ -194,9 +195,24 @@ views: $(FINAL_REPORTS)
 
 all: gds views
 
-# Feed points for the IR-drop check, as the lines of signoff's [power] table
-power-feeds: $(BUILD)/final.odb
-	@STAGE_DB=$< $(OPENROAD_PYTHON) flow/power_feeds.py | grep -E "^(sources\.|# )"
+# Feed points for the IR-drop check: signoff's [power] table, from the grid stage's TopMetal1 straps.
+# check-power-feeds fails when the committed table differs from what the grid gives now.
+POWER_FEEDS := signoff/power_feeds.toml
+power-feeds: $(BUILD)/2_4_pdn.odb
+	STAGE_DB=$< OUT=$(POWER_FEEDS) $(OPENROAD_PYTHON) flow/power_feeds.py
+
+check-power-feeds: $(BUILD)/2_4_pdn.odb
+	STAGE_DB=$< OUT=$(BUILD)/power_feeds.toml $(OPENROAD_PYTHON) flow/power_feeds.py
+	diff -u $(POWER_FEEDS) $(BUILD)/power_feeds.toml && echo "PASS power feeds match the grid"
+
+# The comparison must fail on a table with one point moved
+check-power-feeds-selftest: $(BUILD)/2_4_pdn.odb
+	STAGE_DB=$< OUT=$(BUILD)/power_feeds_moved.toml $(OPENROAD_PYTHON) flow/power_feeds.py
+	sed -i '0,/75.00\]/s//76.00]/' $(BUILD)/power_feeds_moved.toml
+	@if $(MAKE) -s check-power-feeds POWER_FEEDS=$(BUILD)/power_feeds_moved.toml > $(LOGS)/selftest_feeds.log 2>&1; then \
+	  echo "selftest: the moved point was not found"; exit 1; fi
+	@grep -E "^[-+] .*76.00\]" $(LOGS)/selftest_feeds.log
+	@echo "selftest: the moved point was found"
 
 # Layout picture of the routed block
 picture-routed: $(BUILD)/final.gds

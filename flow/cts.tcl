@@ -1,6 +1,7 @@
 # Clock tree, then setup and hold repair at both corners
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/clock_pins.tcl
 read_db [stage_path 3_4_place.odb]
 read_mode_sdc flow
 set_parasitics_model
@@ -124,25 +125,7 @@ foreach sram $srams {
 # A register that the tree left far from its buffer gets a buffer of its own beside it, which holds
 # the slew at its clock pin. The H-tree joins a few scattered registers to its upper levels.
 estimate_parasitics -placement
-set leaf_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
-set count 0
-foreach pin [sta::all_registers -clock_pins] {
-  set slew [get_property $pin slew_max_rise]
-  if {$slew <= $::env(CLOCK_SLEW_LIMIT)} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $leaf_buffer "clkbuf_slew_$count"]
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set near_net [odb::dbNet_create $block "clkbuf_slew_${count}_clk"]
-  $near_net setSigType CLOCK
-  [$buffer findITerm X] connect $near_net
-  $iterm disconnect
-  $iterm connect $near_net
-  puts "Clock pin [get_full_name $pin]: slew [format %.3f $slew] ns, buffered"
-  incr count
-}
+buffer_slow_clock_pins $::env(CLOCK_SLEW_LIMIT) [lindex $::env(CTS_BUFFERS) 0] clkbuf_slew
 global_connect
 detailed_placement
 estimate_parasitics -placement

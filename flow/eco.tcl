@@ -1,6 +1,8 @@
 # Last setup and hold repair on the routed database, timed with its extracted parasitics
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/clock_pins.tcl
+source $::env(FLOW_DIR)/route_rounds.tcl
 read_db [stage_path 5_3_route.odb]
 set ::clock_tree_built 1
 read_mode_sdc flow
@@ -20,6 +22,11 @@ foreach inst [$block getInsts] {
 
 set_dont_use $::env(REPAIR_DONT_USE)
 global_route -start_incremental
+
+# The tree stage judges clock slew on estimated wires. The routed ones can leave a far register
+# over sign-off's limit, which then gets its buffer here.
+buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT) [lindex $::env(CTS_BUFFERS) 0] clkbuf_eco
+
 # The margins cover the small change that routing the repaired nets again brings
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -60,13 +67,7 @@ foreach inst $changed {
 puts "ECO: [llength $rerouted] nets to route again"
 global_route -end_incremental
 
-set route_options [list -output_drc [stage_path reports/5_4_eco_drc.rpt] -verbose 1]
-detailed_route {*}$route_options
-if {[check_antennas -report_file [stage_path reports/5_4_eco_antenna.txt]]} {
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route {*}$route_options
-  check_antennas -report_file [stage_path reports/5_4_eco_antenna.txt]
-}
+route_with_antenna_repair [list -output_drc [stage_path reports/5_4_eco_drc.rpt] -verbose 1] 5_4_eco_antenna
 check_placement -verbose
 global_connect
 write_db [stage_path 5_4_eco.odb]

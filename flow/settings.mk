@@ -101,6 +101,8 @@ export ANTENNA_ROUNDS ?= 3
 # ECO on the routed database
 export ECO_SETUP_MARGIN ?= 0.1
 export ECO_HOLD_MARGIN ?= 0.03
+# At the slow corner with the routed wires, about 140 ps at the typical one
+export ECO_CLOCK_SLEW_LIMIT ?= 0.2
 
 # Fill
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

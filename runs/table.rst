@@ -90,3 +90,12 @@ router's count of markers. Sign-off's own figures are in the run's record.
      - 0
      - 0 (router and kit deck)
      - 718,023
+   * - 008
+     - frozen RTL (0513206), clean build
+     - GDS, whole sign-off
+     - +0.188 (sign-off)
+     - 0.0 (sign-off)
+     - +0.021 worst over corners (sign-off)
+     - 0
+     - 0 (router and kit deck)
+     - 718,738

@@ -47,10 +47,18 @@ if [ "$flow_status" -eq 0 ]; then
 
     make check-floorplan >"$out/floorplan.log" 2>&1
     record floorplan $?
+
+    make check-power-feeds >"$out/power_feeds.log" 2>&1
+    record power_feeds $?
+
+    make check-power-feeds-selftest >"$out/power_feeds_selftest.log" 2>&1
+    record power_feeds_selftest $?
 else
     echo "CI FAIL early (no placed database)"
     echo "CI FAIL floorplan (no placed database)"
-    failed=$((failed + 2))
+    echo "CI FAIL power_feeds (no grid database)"
+    echo "CI FAIL power_feeds_selftest (no grid database)"
+    failed=$((failed + 4))
 fi
 
 make check-floorplan-selftest >"$out/floorplan_selftest.log" 2>&1

@@ -1,5 +1,5 @@
 # dds_line: the implementation's side of sign-off
-include = "signoff/dds_line.limits.toml"
+include = ["signoff/dds_line.limits.toml", "signoff/power_feeds.toml"]
 design = "design.json"
 patience = 4
 
