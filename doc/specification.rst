@@ -203,6 +203,8 @@ The clock enters on the west edge. Each slot has one clock gate at the top of it
 
 The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, which are the block's supply pins. Metal5 also crosses the SRAM supply pins on Metal4. TopMetal2 belongs to the chip. Signals route on Metal2 to Metal5.
 
+Static IR drop is judged with the supplies fed where the chip's TopMetal2 would cross the block's TopMetal1 straps. The chip's grid is not yet drawn, so the block assumes east-west TopMetal2 straps in VDD and VSS pairs, one of each net every 150 um (``CHIP_STRAP_PITCH``), VDD 75 um above the block's south edge and VSS a further 75 um up. With the TopMetal1 straps every 75.6 um for each net this gives 147 feed points per net. The points are sign-off's ``[power]`` sources, generated from the grid stage into ``signoff/power_feeds.toml`` by ``make power-feeds``; CI regenerates them and fails when the committed table differs. A coarser chip grid raises the drop, and the chip's integration has to confirm the pitch.
+
 Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and hold at the slow and the fast corner. Setup uncertainty is 3% of each period (0.225 ns on ``clk``, 0.6 ns on ``hclk``, 1.2 ns in shift) and hold uncertainty is 50 ps. Signals between ``clk`` and ``hclk`` cross only through synchronizers or words held stable under a synchronized request, and each crossing is bounded by ``set_max_delay`` with its reason.
 
 RTL freeze

@@ -24,8 +24,9 @@ set_dont_use $::env(REPAIR_DONT_USE)
 global_route -start_incremental
 
 # The tree stage judges clock slew on estimated wires. The routed ones can leave a far register
-# over sign-off's limit, which then gets its buffer here.
-buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT) [lindex $::env(CTS_BUFFERS) 0] clkbuf_eco
+# over sign-off's limit, which then gets its buffer here. SRAM clock pins are left alone: in run 009
+# a buffer added here on an SRAM clock cost 33 ps of hold on its address pins at the fast corner.
+buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT) [lindex $::env(CTS_BUFFERS) 0] clkbuf_eco 1
 
 # The margins cover the small change that routing the repaired nets again brings
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
