@@ -99,3 +99,12 @@ router's count of markers. Sign-off's own figures are in the run's record.
      - 0
      - 0 (router and kit deck)
      - 718,738
+   * - 009
+     - frozen RTL (0513206), run 008 from the tree, ECO clock-pin buffers
+     - GDS, whole sign-off
+     - +0.194 (sign-off)
+     - 0.0 (sign-off)
+     - -0.003 worst over corners (sign-off)
+     - 0
+     - 0 (router and kit deck)
+     - 718,831
