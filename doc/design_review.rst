@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and again after the specification changed the take rules, the start depth and the reset release. Each row is a fault that was shown with a concrete failing case. The fix is in the specification, and the last column names the testbench run (``+test=NAME``) or sign-off check that covers it.
+The plan was reviewed before any design work, from the requirements and the plan alone, and again after the specification changed the take rules, the start depth and the reset release. Each row is a fault that was shown with a concrete failing case. The fix is in the specification, and the last column names the testbench run (``+test=NAME``) or sign-off check that covers it.
 
 First review
 ------------

@@ -15,7 +15,7 @@ Fanout of the sample path
 
 Each slot's ``activate`` drives 69 loads, each ``table_index`` bit up to 48 (the four table copies), and
 some ``u_timebase.allocator_count`` bits and the slot's ``take_low``, ``take_high`` and ``take_copy`` flops
-from 21 to 29. Synthesis merges duplicated registers, so we clone them on the placed netlist instead. The
+from 21 to 29. Synthesis merges duplicated registers, so the flow clones them on the placed netlist instead. The
 new ``flow/clone_registers.py`` runs first in ``flow/scan_stitch.py``, on the global placement. For every
 flop of the slots, the combiner, the phase-restore transfer register and the timebase whose leaf loads
 exceed ``CLONE_FANOUT_LIMIT`` (20), it removes the buffers and inverters on the output net, splits the

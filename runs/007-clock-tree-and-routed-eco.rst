@@ -18,7 +18,7 @@ is built. Afterwards each SRAM gets a buffer of its own on a node of the free-ru
 
 The tree builder balances the gated branches with chains of its root buffer (``delaybuf_*``). With
 ``sg13g2_buf_4`` as the root buffer in place of ``sg13g2_buf_16`` those chains take a third of the area.
-We compared the choices on one placement (run 005's, tree stage only, placement parasitics):
+The choices were compared on one placement (run 005's, tree stage only, placement parasitics):
 
 .. list-table::
    :header-rows: 1
