@@ -117,3 +117,12 @@ router's count of markers. Sign-off's own figures are in the run's record.
      - 0
      - 0 (router and kit deck)
      - 718,816
+   * - 011
+     - frozen RTL (0513206), one ``make signoff`` from an empty build folder
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.188 (sign-off)
+     - 0.0 (sign-off)
+     - +0.019 worst over corners (sign-off)
+     - 0
+     - 0 (router and kit deck)
+     - 718,816

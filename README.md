@@ -6,28 +6,33 @@
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and frozen at commit 0513206. The whole sign-off of run 007, the first built from the frozen RTL, ended in SIGNOFF FAIL with 27 checks passed, DRC, LVS and routing clean, and three open: one setup endpoint 11 ps short, one clock pin 11 ps over the slew limit in both modes, and the run record, which was written only after that run (runs/signoff.csv, now complete). The two timing items stand with their figures in `signoff/pending`. The project's own target checks all pass on the same database. The figures below name the run that made them, and `runs/` describes each run.
+The whole sign-off passes: `SIGNOFF PASS` with 30 checks passed and four not applicable (frozen, rebuilt, levels, faults), first on run 010 and again on run 011, a single `make signoff THREADS=8` from an empty build folder on the committed files. The RTL is complete at full size and frozen at commit 0513206. `signoff/pending` is empty. The project's own target checks all pass on run 011's database. The figures below name the run that made them, and `runs/` describes each run.
+
+What sign-off left out, from its own notes: IHP's extra DRC rules (`decks.extra_rules` is false over 10,000 cells, as at a release; they passed on run 005), the kit's density rules (not enabled; the flow places fill cells but draws no metal fill), the SRAMs' insides (the kit's black boxes), and 4 of 16,735 equivalence points that rest on 20,000 random cycles rather than a proof.
+
+Known gaps (doc/verification.rst): four mutants survive, three argued unobservable by reasoning only and one (slot 1's `armed_valid`) that needs a run of 2^24 cycles; the timebase wrap at 2^24 and the half range at 2^23 are covered only by the model's unit tests; the IR-drop figure rests on an assumed chip grid.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 7.5 ns | -0.011 ns on 1 of 10,800 endpoints | sign-off of run 007 |
-| Hold at the slow, typical and fast corners | 0 ns | +0.012 ns worst | sign-off of run 007 |
+| Core clock, setup at the slow corner with 5% OCV | 7.5 ns | +0.188 ns | sign-off of run 011 |
+| Hold at the slow, typical and fast corners | 0 ns | +0.019 ns worst (fast) | sign-off of run 011 |
+| Register clock-pin slew, typical corner | 150 ps | 126 ps | sign-off of run 011 |
 | Sustained request rate (16-sample pulses) | 1 per 2 cycles | 2.00 cycles | bench `+test=workload` |
 | Immediate latency | at most 21, identical | 21 in every run, spread 0 | bench |
-| Idle standard-cell power over full load | 15% | 12.61% (7.40 of 58.67 mW) | `make check-targets` on run 007 |
-| Sample-path stage spread, SRAM reads aside | 1.5 ns | 1.352 ns | `make check-targets` on run 007 |
-| Sinks per sample-path flop after cloning | 24 | 21 at worst | `make check-targets` on run 007 |
-| No control output unknown after reset (Icarus) | none | none in 601 samples | `make check-targets` on run 007 |
-| Scan shift through every chain | 8 chains | 8 chains, 5,161 flops | `make check-targets` on run 007 |
-| Static IR drop per rail | 2% | 0.068% with the supplies fed at every TopMetal1 pin | sign-off of run 007 |
-| DRC (kit deck, main rules), LVS, routing | clean | clean | sign-off of run 007 |
-| Testbench coverage, lines and branches | 90% | 100%, 99.76% | sign-off of run 007 |
-| Mutants caught, all and control | 85%, 70% | 90%, 95% | sign-off of run 007 |
-| Placed cells | about 32,000 | 45,841 placed, 36,812 logic cells | run 007 |
+| Idle standard-cell power over full load | 15% | 12.63% (7.42 of 58.72 mW) | `make check-targets` on run 011 |
+| Sample-path stage spread, SRAM reads aside | 1.5 ns | 1.227 ns | `make check-targets` on run 011 |
+| Sinks per sample-path flop after cloning | 24 | 21 at worst | `make check-targets` on run 011 |
+| No control output unknown after reset (Icarus) | none | none in 601 samples | `make check-targets` on run 011 |
+| Scan shift through every chain | 8 chains | 8 chains, 5,161 flops | `make check-targets` on run 011 |
+| Static IR drop per rail | 2% | 0.054% VDD, 0.070% VSS, fed at 147 modelled TopMetal2 crossings a net | sign-off of run 011 |
+| DRC (kit deck, main rules), LVS, routing, antennas | clean | clean | sign-off of run 011 |
+| Testbench coverage, lines and branches | 90% | 100%, 99.76% | sign-off of run 011 |
+| Mutants caught, all and control | 85%, 70% | 90%, 95% | sign-off of run 011 |
+| Placed cells | about 32,000 | 45,895 placed, 36,812 logic cells | run 011 |
 
-Outline of run 007: die 1572.96 x 1130.22 um, core 1557.60 x 1115.10 um, 51.9% at the floorplan and 57.8% routed. The IR figure feeds the grid at every TopMetal1 pin, not at the chip's TopMetal2 crossings, so it is optimistic. IHP's extra DRC rules are left out over 10,000 cells, as at a release; they passed on run 005.
+Outline of run 011: die 1572.96 x 1130.22 um, core 1557.60 x 1115.10 um, 51.9% at the floorplan and 57.8% routed. The IR-drop feed points model a chip TopMetal2 grid of VDD and VSS straps every 150 um (doc/specification.rst, "Clock, power and timing"); the chip's real grid has to confirm that pitch.
 
 ## Using it
 
@@ -37,9 +42,9 @@ The test command that CI runs is
 
     make ci
 
-It runs the model's unit tests, `signoff run signoff/dds_line.toml --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with its constraint and supply checks, `signoff run --early` on that database, and the floorplan check with its self-test, and ends with a line of passed and failed counts.
+It runs the model's unit tests, `signoff run signoff/dds_line.toml --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with its constraint and supply checks, `signoff run --early` on that database, the floorplan check with its self-test, and a comparison of the committed IR-drop feed points with the grid (with its self-test), and ends with a line of passed and failed counts.
 
-`make signoff THREADS=8` rebuilds every stage from the RTL to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC), runs the whole sign-off and then the project's own target checks (`make check-targets`: idle power, stage spread, sample fanout, reset X and scan shift). It takes about two hours. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views`.
+`make signoff THREADS=8` rebuilds every stage from the RTL to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC), runs the whole sign-off and then the project's own target checks (`make check-targets`: idle power, stage spread, sample fanout, reset X and scan shift). It took 136 minutes for run 011. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views`.
 
 ## Repository
 
