@@ -44,7 +44,7 @@ The test command that CI runs is
 
 It runs the model's unit tests, `signoff run signoff/dds_line.toml --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with its constraint and supply checks, `signoff run --early` on that database, the floorplan check with its self-test, and a comparison of the committed IR-drop feed points with the grid (with its self-test), and ends with a line of passed and failed counts.
 
-`make signoff THREADS=8` rebuilds every stage from the RTL to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC), runs the whole sign-off and then the project's own target checks (`make check-targets`: idle power, stage spread, sample fanout, reset X and scan shift). It took 136 minutes for run 011. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views`.
+`make signoff THREADS=8` rebuilds every stage from the RTL to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC), runs the whole sign-off and then the project's own target checks (`make check-targets`: idle power, stage spread, sample fanout, reset X and scan shift). It took 136 minutes for run 011. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views`. After a change to the power grid, `make power-feeds` writes the IR-drop feed points again (`signoff/power_feeds.toml`, a generated file), and CI's `make check-power-feeds` fails until it is committed.
 
 ## Repository
 
