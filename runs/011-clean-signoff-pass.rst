@@ -73,10 +73,21 @@ and the project's own targets on the same database::
 
 ``runs/routed.png`` is this run's GDS (``flow/picture_routed.py``).
 
+IHP's extra DRC rules
+---------------------
+
+Sign-off leaves IHP's extra rules out over 10,000 cells unless ``decks.extra_rules`` is set. They were
+run separately with ``signoff run ... --only drc`` on a copy of the configuration with
+``extra_rules = true``, on run 010's GDS, which KLayout's LayoutDiff reads as identical to run 011's
+(``build/signoff/extra009b``)::
+
+   PASS  drc          3 of 3 items passed, 7530 s
+   deck pass ran 862 KLayout rules
+
 Left out by sign-off, from its notes
 ------------------------------------
 
-* IHP's extra DRC rules, which sign-off runs only when ``decks.extra_rules`` is set over 10,000 cells.
+* IHP's extra DRC rules in the run itself (run separately above, 2 hours 5 minutes).
 * The kit's density rules: the flow places filler cells but draws no metal or active fill.
 * The SRAMs' insides (the kit's black boxes) in DRC and LVS.
 * 4 of 16,735 equivalence compare points rest on 20,000 random cycles, not a proof

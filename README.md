@@ -8,7 +8,7 @@
 
 The whole sign-off passes: `SIGNOFF PASS` with 30 checks passed and four not applicable (frozen, rebuilt, levels, faults), first on run 010 and again on run 011, a single `make signoff THREADS=8` from an empty build folder on the committed files. The RTL is complete at full size and frozen at commit 0513206. `signoff/pending` is empty. The project's own target checks all pass on run 011's database. The figures below name the run that made them, and `runs/` describes each run.
 
-What sign-off left out, from its own notes: IHP's extra DRC rules (`decks.extra_rules` is false over 10,000 cells, as at a release; they passed on run 005), the kit's density rules (not enabled; the flow places fill cells but draws no metal fill), the SRAMs' insides (the kit's black boxes), and 4 of 16,735 equivalence points that rest on 20,000 random cycles rather than a proof.
+What sign-off left out, from its own notes: IHP's extra DRC rules (`decks.extra_rules` is false over 10,000 cells, as at a release; a separate `--only drc` run with them on passed 862 rules on run 010's GDS, which equals run 011's), the kit's density rules (not enabled; the flow places fill cells but draws no metal fill), the SRAMs' insides (the kit's black boxes), and 4 of 16,735 equivalence points that rest on 20,000 random cycles rather than a proof.
 
 Known gaps (doc/verification.rst): four mutants survive, three argued unobservable by reasoning only and one (slot 1's `armed_valid`) that needs a run of 2^24 cycles; the timebase wrap at 2^24 and the half range at 2^23 are covered only by the model's unit tests; the IR-drop figure rests on an assumed chip grid.
 
