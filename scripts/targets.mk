@@ -27,7 +27,7 @@ TARGETS_TYP_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 TARGETS_OPENROAD := openroad -no_init -no_splash -threads $(TARGETS_THREADS) -exit
 TARGETS_KIT_ENV := TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" TARGETS_PDK=$(TARGETS_PDK)
 
-TARGET_CHECKS := check-idle-power check-stage-spread check-sample-fanout check-reset-x check-scan-shift
+TARGET_CHECKS := check-idle-power check-stage-spread check-sample-fanout check-reset-x check-scan-shift check-clock-tree
 TARGET_SELFTESTS := $(patsubst check-%,selftest-%,$(TARGET_CHECKS))
 .PHONY: check-targets selftest-targets $(TARGET_CHECKS) $(TARGET_SELFTESTS)
 
@@ -61,11 +61,81 @@ check-scan-shift:
 	set -o pipefail; TARGETS_DIR=$(TARGETS_DIR) $(TARGETS_KIT_ENV) \
 	  bash scripts/scan_shift.sh $(TARGETS_NETLIST) 2>&1 | tee $(TARGETS_DIR)/scan_shift.log
 
+# Clock tree by branch on sign-off's parasitics. Every mode and corner runs in an OpenROAD session of
+# its own with one thread, TARGETS_THREADS sessions at a time.
+CLOCK_TREE_DIR = $(TARGETS_DIR)/clock_tree
+CLOCK_TREE_SESSIONS ?= func_slow func_typ func_fast shift_slow shift_typ shift_fast
+CLOCK_TREE_RUNS = $(addprefix clock-tree-,$(CLOCK_TREE_SESSIONS))
+CLOCK_TREE_SDC_func = $(FUNC_SDC)
+CLOCK_TREE_SDC_shift = $(SHIFT_SDC)
+CLOCK_TREE_PVT_slow := slow_1p08V_125C
+CLOCK_TREE_PVT_typ := typ_1p20V_25C
+CLOCK_TREE_PVT_fast := fast_1p32V_m40C
+CLOCK_TREE_LIBERTY_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CLOCK_TREE_PVT_slow).lib $(SRAM_SLOW_VIEWS)
+CLOCK_TREE_LIBERTY_typ = $(TARGETS_TYP_LIBERTY)
+CLOCK_TREE_LIBERTY_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CLOCK_TREE_PVT_fast).lib $(SRAM_FAST_VIEWS)
+.PHONY: $(CLOCK_TREE_RUNS)
+
+$(CLOCK_TREE_RUNS): clock-tree-%:
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  rm -f $(CLOCK_TREE_DIR)/$*.txt; echo "clock tree $$mode $$corner: $(CLOCK_TREE_DIR)/$*.log"; \
+	  CLOCK_TREE_MODE=$$mode CLOCK_TREE_CORNER=$$corner CLOCK_TREE_DB=$(TARGETS_DB) \
+	  CLOCK_TREE_SPEF=$(SIGNOFF_PARASITICS)/$(CLOCK_TREE_PVT_$(word 2,$(subst _, ,$*))).spef \
+	  CLOCK_TREE_LIBERTY="$(CLOCK_TREE_LIBERTY_$(word 2,$(subst _, ,$*)))" \
+	  CLOCK_TREE_SDC="$(CLOCK_TREE_SDC_$(word 1,$(subst _, ,$*)))" CLOCK_TREE_OUT=$(CLOCK_TREE_DIR)/$*.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl > $(CLOCK_TREE_DIR)/$*.log 2>&1
+
+# A session passes only with its PASS line and its table. The summary gives the registers' insertion
+# delay and skew and the SRAM clock pins' arrivals of every session, nominal and in ns.
+check-clock-tree: $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@rm -f $(foreach session,$(CLOCK_TREE_SESSIONS),$(CLOCK_TREE_DIR)/$(session).txt $(CLOCK_TREE_DIR)/$(session).log)
+	-@$(MAKE) --no-print-directory -k -j $(TARGETS_THREADS) $(CLOCK_TREE_RUNS)
+	@set -o pipefail; awk -v dir=$(CLOCK_TREE_DIR) -v sessions="$(CLOCK_TREE_SESSIONS)" 'BEGIN { \
+	  count = split(sessions, session, " "); \
+	  for (i = 1; i <= count; i++) { \
+	    split(session[i], part, "_"); result = "no result"; \
+	    file = dir "/" session[i] ".log"; \
+	    while ((getline line < file) > 0) if (line ~ /^(PASS|FAIL) clock tree/) result = line; \
+	    close(file); \
+	    if (result !~ /^PASS/) { sub(/^FAIL clock tree: /, "", result); failed = failed " " session[i] " (" result ")"; continue } \
+	    file = dir "/" session[i] ".txt"; rows = 0; \
+	    while ((getline line < file) > 0) { \
+	      split(line, field, " "); \
+	      if (field[2] == "registers") { \
+	        rows++; registers = registers sprintf("%-6s %-6s %-5s %6d %7.3f %7.3f %7.3f %7.3f\n", \
+	          part[1], part[2], field[1], field[3], field[5], field[6], field[7], field[8]); \
+	        if (field[8] + 0 > worst[field[1]] + 0) { worst[field[1]] = field[8]; at[field[1]] = part[1] " " part[2] } \
+	      } else if (field[1] == "sram") { \
+	        pin = field[2]; gsub(/\\/, "", pin); sub(/\..*/, "", pin); \
+	        if (!(pin in column)) { column[pin] = ++columns; name[columns] = pin } \
+	        arrival[session[i], column[pin]] = field[3]; \
+	      } \
+	    } \
+	    close(file); \
+	    if (rows != 2) failed = failed " " session[i] " (no register rows in " file ")"; \
+	  } \
+	  print "Register clock insertion delay and skew (ns, nominal)"; \
+	  printf "%-6s %-6s %-5s %6s %7s %7s %7s %7s\n", "mode", "corner", "clock", "sinks", "min", "mean", "max", "skew"; \
+	  printf "%s", registers; \
+	  print ""; print "SRAM clock pin arrival (ns, nominal)"; \
+	  printf "%-6s %-6s", "mode", "corner"; for (c = 1; c <= columns; c++) printf " %16s", name[c]; print ""; \
+	  for (i = 1; i <= count; i++) { \
+	    if (!((session[i], 1) in arrival)) continue; \
+	    split(session[i], part, "_"); printf "%-6s %-6s", part[1], part[2]; \
+	    for (c = 1; c <= columns; c++) printf " %16s", arrival[session[i], c]; print ""; \
+	  } \
+	  print ""; \
+	  if (failed != "") { print "FAIL clock tree:" failed; exit 1 } \
+	  printf "PASS clock tree: %d sessions, register skew at most %s ns on clk (%s) and %s ns on hclk (%s)\n", \
+	    count, worst["clk"], at["clk"], worst["hclk"], at["hclk"]; \
+	}' 2>&1 | tee $(TARGETS_DIR)/clock_tree.log
+
 # Every check runs, and the run fails if any of them fails
 check-targets:
 	@failed=""; \
 	for check in $(TARGET_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	grep -h -E '^(PASS|FAIL) ' $(foreach log,idle_power stage_spread sample_fanout reset_x scan_shift,$(TARGETS_DIR)/$(log).log) || true; \
+	grep -h -E '^(PASS|FAIL) ' $(foreach log,idle_power stage_spread sample_fanout reset_x scan_shift clock_tree,$(TARGETS_DIR)/$(log).log) || true; \
 	if [ -n "$$failed" ]; then echo "target checks failed:$$failed"; exit 1; fi
 
 # Each check must fail on its bad input in tests/cases, for the reason that the input
@@ -123,6 +193,17 @@ selftest-scan-shift:
 	  > $(SELFTEST_DIR)/scan_shift.log 2>&1; then echo "selftest: the blocked chain was not found"; exit 1; fi
 	@grep '^SCAN chain 3: 2 flops, 0 of 64 bits arrived' $(SELFTEST_DIR)/scan_shift.log
 	@grep '^FAIL scan shift: 1 of 8 chains did not shift' $(SELFTEST_DIR)/scan_shift.log
+
+selftest-clock-tree: $(SRAM_SLOW_VIEWS)
+	@mkdir -p $(SELFTEST_DIR)
+	SELFTEST_IN=$(TARGETS_DB) SELFTEST_OUT=$(SELFTEST_DIR)/slot3_dropped.odb \
+	  $(TARGETS_OPENROAD) tests/cases/selftest_clock_tree/drop_branch.tcl > $(SELFTEST_DIR)/slot3_dropped_db.log 2>&1
+	@grep '^moved [0-9]* sinks of slot 3' $(SELFTEST_DIR)/slot3_dropped_db.log
+	@if $(MAKE) --no-print-directory check-clock-tree TARGETS_DIR=$(SELFTEST_DIR) TARGETS_DB=$(SELFTEST_DIR)/slot3_dropped.odb \
+	  CLOCK_TREE_SESSIONS=func_slow > $(SELFTEST_DIR)/slot3_dropped.log 2>&1; then echo "selftest: the empty slot 3 branch was not found"; exit 1; fi
+	@grep -E '^FAIL clock tree: func_slow \(func slow: no sinks in branch clk:slot3[;)]' $(SELFTEST_DIR)/clock_tree.log
+	@grep -E -o '1 clock nets not fully in the parasitics, first g_slot.\[2.\]\.u_clock_gate\.u_cell/GCLK' $(SELFTEST_DIR)/clock_tree.log
+	@grep -E '^BRANCH clk +slot2 ' $(SELFTEST_DIR)/clock_tree/func_slow.log
 
 selftest-targets: $(TARGET_SELFTESTS)
 	@echo "selftest: every target check failed on its bad input"
