@@ -3,6 +3,17 @@ include = ["signoff/dds_line.limits.toml", "signoff/power_feeds.toml"]
 design = "design.json"
 patience = 4
 
+# Power window, by the figures that the workload run prints. Sign-off's power and IR drop are those
+# of full load; `-D power_from=idle_start_ns -D power_to=idle_end_ns` gives the idle window.
+[vars]
+power_from = "load_start_ns"
+power_to = "load_end_ns"
+
+# The feed points come from signoff/power_feeds.toml, which is generated
+[power]
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"

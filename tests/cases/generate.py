@@ -43,7 +43,7 @@ def loud(case, word):
 
 # Sustained workload and the idle window
 def workload():
-    case = Case('workload', 1400)
+    case = Case('workload', 1920)
     case.on_time = True
     rng = random.Random(11)
     fill(case, rng)
@@ -65,22 +65,25 @@ def workload():
                       strict=False, interval=True)
             send += 2
 
-    # one stream at even stamps, then at odd stamps
-    for j in range(32):
-        case.send(send, timed(rng.randrange(32), rng.randrange(256), 4, rng.getrandbits(18),
-                              928 + 2 * j), strict=False, interval=True)
-        send += 2
-    for j in range(32):
-        case.send(send, timed(rng.randrange(32), rng.randrange(256), 4, rng.getrandbits(18),
-                              993 + 2 * j), strict=False, interval=True)
-        send += 2
-    case.load = (800, 1060)
+    # streams of 32 at even and odd stamps in turn
+    for segment in range(10):
+        for j in range(32):
+            stamp = 928 + 65 * segment + 2 * j
+            case.send(send, timed(rng.randrange(32), rng.randrange(256), 4, rng.getrandbits(18),
+                                  stamp), strict=False, interval=True)
+            send += 2
+
+    # The load window starts when the fourth stream pulse starts and ends with the
+    # last request, so every cycle in it has request traffic and four playing slots.
+    # Only the stream is inside, because the slots ramp up after the last layer.
+    case.load = (934, send)
     case.meta_flags |= g.M_LOAD
 
-    case.read(m.LATE_COUNT_ADDR, 1120)
-    case.read(m.STATUS_ADDR, 1200)
+    last_end = stamp + 8
+    case.read(m.LATE_COUNT_ADDR, last_end + 57)
+    case.read(m.STATUS_ADDR, last_end + 137)
     for qubit in range(8, 12):
-        case.read(0x804 + 8 * qubit, 1220 + 30 * (qubit - 8))
+        case.read(0x804 + 8 * qubit, last_end + 157 + 30 * (qubit - 8))
     return case
 
 
