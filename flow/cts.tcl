@@ -2,6 +2,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/clock_pins.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 read_db [stage_path 3_4_place.odb]
 read_mode_sdc flow
 set_parasitics_model
@@ -55,6 +56,13 @@ set ::clock_tree_built 1
 read_mode_sdc flow
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_worst_slack -max -digits 3
+
+# The tree builder balances the gated branches from its own delay estimates, which left the slot
+# branches 0.4 ns early and some small gated branches 0.4 ns late. The gates are hung again from
+# timed arrivals.
+balance_gated_branches clk $::env(CLOCK_BALANCE_BUFFER) $::env(CLOCK_BALANCE_DRIVER) clkbal \
+  $::env(CLOCK_BALANCE_STEP) $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_PASSES)
 report_worst_slack -max -digits 3
 
 proc rise_arrival {pin} {

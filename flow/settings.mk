@@ -80,6 +80,14 @@ export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 50
 export CTS_BUFFER_DISTANCE ?= 100
 export SRAM_CLOCK_ADVANCE ?= 0.75
+# Branch balancing after the tree: chain buffers, and a stronger one where a chain starts far from its gate
+export CLOCK_BALANCE_BUFFER ?= sg13g2_buf_2
+export CLOCK_BALANCE_DRIVER ?= sg13g2_buf_4
+export CLOCK_BALANCE_STEP ?= 0.1
+# A chain buffer adds about 0.11 ns at the slow corner, so the tolerance is half of that
+export CLOCK_BALANCE_TOLERANCE ?= 0.06
+export CLOCK_BALANCE_REACH ?= 50
+export CLOCK_BALANCE_PASSES ?= 3
 # Sign-off allows 150 ps of clock slew at the typical corner, about 0.2 ns at the slow one once routed
 export CLOCK_SLEW_LIMIT ?= 0.15
 # From the tree on, hold repair may use the delay cells. The diode is left to antenna repair.
