@@ -196,10 +196,25 @@ Data flows from west to east. Requests and bus transfers enter on the west edge,
 
 The macros take 0.285 mm2 (93,199 + 50,522 + 2 x 70,864 um2). With the planned 0.55 mm2 of standard cells, 52% utilization gives a core of 1.61 mm2, which is 1.50 x 1.07 mm at 1.4:1. The two macros of each row then take 1,381 um of the 1,500 um width and leave a channel of 119 um between them, and the core keeps 833 to 888 um of height between the rows for the logic. The first synthesis replaces the cell area, and the flow derives the outline from it in the same way (``flow/floorplan.py``). Request pins take the upper half of the west edge and the AHB, clock, reset and test pins its lower half, and the 48 DAC pins sit at the middle of the east edge.
 
+The outline is frozen with the RTL. Synthesis of the frozen RTL gives 615,557 um2 of standard cells, so with the macros the floorplan places 900,926 um2. At 52% this asks for a core of 1.733 mm2, which at 1.4:1, rounded to whole rows (3.78 um) and sites (0.48 um), is 1557.60 x 1115.10 um at 51.9%. The core margin of 7.56 um, rounded to the site and row grid, makes the die 1572.96 x 1130.22 um, or 1,777,791 um2. The specification's limits hold the die to at most 1,778,000 um2, so a run that grows the outline fails sign-off's goals.
+
 Clock, power and timing
 -----------------------
 
 The clock enters on the west edge. Each slot has one clock gate at the top of its subtree, placed near the root and enabled by the allocator. The timebase, the allocator, phase restore and the state table never stop, because the phase of every qubit is counted from the timebase. Every other data register loads only with valid data, so synthesis gives its group a clock gate on that enable. The timebase has a separate copy for the request buffer, the allocator, the registers and each slot, kept through synthesis, and each slot's phase-address register is copied for each of its four tables, so no sample-path flip-flop drives more than 24 sinks.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder gives ``clk`` one H-tree for the registers that never stop (483 of them, spread over the whole core) and one for the 49 clock gates, which are the four slot gates at the middle of the core and 45 gates that synthesis inferred from load enables. Each gate drives a subtree of its own: about 570 registers behind a slot gate, 6 to 132 behind an inferred one. The ``hclk`` tree is small (148 registers in the south-west corner).
+
+Every ``clk`` register is meant to see the same insertion delay, whichever branch it is on. Data flows between the branches in both directions (allocator to slot, slot to combiner, timebase to everything), so an offset between branches is lost from setup on one side and from hold on the other. A gated branch is therefore hung from the free-running tree at the point that puts the arrivals of its registers inside those of the free-running registers. What remains is the free-running tree's own spread: its leaves lie up to 1.5 mm apart, and its registers spread over about 0.43 ns at the slow corner, 15% of its 2.9 ns insertion delay. That is the skew the tree is designed to have, about 0.45 ns at the slow corner and 0.2 ns at the fast one.
+
+The SRAM clocks are the one planned exception. The SRAM inputs need about 0.75 ns more hold at the slow corner than a flip-flop's clock-to-output gives, and the read path, the tightest path of an SRAM, gains what its clock is advanced. After the tree is built each SRAM clock pin gets a buffer of its own on the free-running tree, at a node that arrives 0.75 ns (``SRAM_CLOCK_ADVANCE``) before the median of the registers within 200 um. Sign-off's register skew leaves the SRAM pins out, and the clock tree report below lists them separately.
+
+The tree builder balances the gated branches against the free-running tree with chains of delay buffers whose length it takes from its own delay estimates. In run 011 this left 1.02 ns of register skew at the slow corner, against the design's 0.45 ns. The slot branches arrived 0.4 ns early (2.30 to 2.73 ns against 2.72 to 3.07 ns), because their deep subtrees start from gates at the middle of the core, and ten inferred gates that hang on deep leaves came 0.25 to 0.4 ns late (up to 3.31 ns). This was a fault of the tree, not the design. The flow now times the built tree and hangs every gate that is off by more than 60 ps again (``flow/clock_balance.tcl``), from the nearest free-running node that gives the wanted arrival with a whole number of buffers. Chains that start more than 50 um from their gate begin with a stronger buffer at the node, so that the wire to the gate loads the chain and not the tree. Three rounds of correction from the timed arrivals follow, adding or removing buffers next to the gate.
+
+``make check-clock-tree`` gives the insertion delay and skew of every branch in each mode and at each corner, on the final database with sign-off's extracted parasitics, and fails when it cannot read a corner, a mode or a branch. These insertion delays are a hand-off figure, since the chip's tree has to balance the four lines against the sequencer and the DAC.
 
 The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, which are the block's supply pins. Metal5 also crosses the SRAM supply pins on Metal4. TopMetal2 belongs to the chip. Signals route on Metal2 to Metal5.
 

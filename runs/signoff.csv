@@ -1,10 +1,10 @@
 name,figure,value
-dds_line,bench_idle_end_ns,111191
-dds_line,bench_idle_start_ns,108341
+dds_line,bench_idle_end_ns,124391
+dds_line,bench_idle_start_ns,121541
 dds_line,bench_latency_cycles,21
 dds_line,bench_latency_spread_cycles,0
-dds_line,bench_load_end_ns,114791
-dds_line,bench_load_start_ns,112841
+dds_line,bench_load_end_ns,130301
+dds_line,bench_load_start_ns,127046
 dds_line,bench_request_interval_cycles,2
 dds_line,cell_area_um2,718831
 dds_line,core_area_um2,1.73688e+06
@@ -15,7 +15,7 @@ dds_line,hold_slack_ns,0.01865
 dds_line,latency_run_to_run_cycles,0
 dds_line,max_delays_ns,7.5
 dds_line,period_ns,7.5
-dds_line,power_mw,8.80825
+dds_line,power_mw,85.7102
 dds_line,setup_slack_ns,0.187709
 dds_line,synth_cells,45303
 dds_line,timed_endpoints,29026
