@@ -19,7 +19,7 @@ Testbench
    * - Run
      - What it covers
    * - ``workload``
-     - full load: all four slots busy with 16-sample pulses at one request every two cycles, 16 layers of four simultaneous starts, single streams at both stamp parities, an idle window and a load window for power
+     - full load: all four slots busy with 16-sample pulses at one request every two cycles, 16 layers of four simultaneous starts, then ten streams of 32 requests at alternating stamp parities; an idle window (cycles 200 to 580) and a steady load window (cycles 934 to 1368, requests arriving and all four slots playing) for power
    * - ``latency``
      - immediate latency behind far-future timed requests and in other queue states
    * - ``core_reset``
