@@ -206,13 +206,39 @@ The clock enters on the west edge. Each slot has one clock gate at the top of it
 Clock tree
 ~~~~~~~~~~
 
-The tree builder gives ``clk`` one H-tree for the registers that never stop (483 of them, spread over the whole core) and one for the 49 clock gates, which are the four slot gates at the middle of the core and 45 gates that synthesis inferred from load enables. Each gate drives a subtree of its own: about 570 registers behind a slot gate, 6 to 132 behind an inferred one. The ``hclk`` tree is small (148 registers in the south-west corner).
+The tree builder gives ``clk`` one H-tree for the registers that never stop (483 of them, spread over the whole core) and one for the 49 clock gates, which are the four slot gates at the middle of the core and 45 gates that synthesis inferred from load enables. Each gate drives a subtree of its own: about 570 registers behind a slot gate, 6 to 132 behind an inferred one. Another 16 inferred gates sit inside the slot branches. The ``hclk`` tree is small (148 registers near the west edge, five gates).
 
-Every ``clk`` register is meant to see the same insertion delay, whichever branch it is on. Data flows between the branches in both directions (allocator to slot, slot to combiner, timebase to everything), so an offset between branches is lost from setup on one side and from hold on the other. A gated branch is therefore hung from the free-running tree at the point that puts the arrivals of its registers inside those of the free-running registers. What remains is the free-running tree's own spread: its leaves lie up to 1.5 mm apart, and its registers spread over about 0.43 ns at the slow corner, 15% of its 2.9 ns insertion delay. That is the skew the tree is designed to have, about 0.45 ns at the slow corner and 0.2 ns at the fast one.
+Every ``clk`` register is meant to see the same insertion delay, whichever branch it is on. Data flows between the branches in both directions (allocator to slot, slot to combiner, timebase to everything), so an offset between branches is lost from setup on one side and from hold on the other. A gated branch is therefore hung from the free-running tree at the point that puts the arrivals of its registers inside those of the free-running registers. What remains is the spread inside the branches. The free-running tree's leaves lie up to 1.5 mm apart, and its registers spread over about 0.37 ns at the slow corner (run 012, extracted), 13% of its 2.9 ns insertion delay. The gated branches spread as much, so the skew the tree is designed to have is about 0.45 ns at the slow corner and 0.2 ns at the fast one.
 
 The SRAM clocks are the one planned exception. The SRAM inputs need about 0.75 ns more hold at the slow corner than a flip-flop's clock-to-output gives, and the read path, the tightest path of an SRAM, gains what its clock is advanced. After the tree is built each SRAM clock pin gets a buffer of its own on the free-running tree, at a node that arrives 0.75 ns (``SRAM_CLOCK_ADVANCE``) before the median of the registers within 200 um. Sign-off's register skew leaves the SRAM pins out, and the clock tree report below lists them separately.
 
 The tree builder balances the gated branches against the free-running tree with chains of delay buffers whose length it takes from its own delay estimates. In run 011 this left 1.02 ns of register skew at the slow corner, against the design's 0.45 ns. The slot branches arrived 0.4 ns early (2.30 to 2.73 ns against 2.72 to 3.07 ns), because their deep subtrees start from gates at the middle of the core, and ten inferred gates that hang on deep leaves came 0.25 to 0.4 ns late (up to 3.31 ns). This was a fault of the tree, not the design. The flow now times the built tree and hangs every gate that is off by more than 60 ps again (``flow/clock_balance.tcl``), from the nearest free-running node that gives the wanted arrival with a whole number of buffers. Chains that start more than 50 um from their gate begin with a stronger buffer at the node, so that the wire to the gate loads the chain and not the tree. Three rounds of correction from the timed arrivals follow, adding or removing buffers next to the gate.
+
+With the fix the branch means lie within 45 ps of each other at the slow corner (2.875 to 2.920 ns) and the register skew is 0.48 ns, against 1.02 ns before (runs 012 and 013). Nested gates are not hung again, so one gate inside slot 3 still spreads that branch over 0.45 ns. The hand-off insertion delays, nominal and without OCV derates, on the final database with sign-off's extracted parasitics (func and shift are the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` registers min / mean / max (ns)
+     - ``clk`` skew (ns)
+     - SRAM clock pins (ns)
+     - ``hclk`` registers min / mean / max (ns)
+   * - slow (1.08 V, 125 C)
+     - 2.706 / 2.894 / 3.188
+     - 0.482
+     - 2.170 to 2.484
+     - 0.805 / 0.879 / 0.934
+   * - typical (1.20 V, 25 C)
+     - 1.658 / 1.778 / 1.957
+     - 0.300
+     - 1.343 to 1.520
+     - 0.500 / 0.544 / 0.577
+   * - fast (1.32 V, -40 C)
+     - 1.080 / 1.167 / 1.285
+     - 0.205
+     - 0.900 to 0.998
+     - 0.332 / 0.358 / 0.378
 
 ``make check-clock-tree`` gives the insertion delay and skew of every branch in each mode and at each corner, on the final database with sign-off's extracted parasitics, and fails when it cannot read a corner, a mode or a branch. These insertion delays are a hand-off figure, since the chip's tree has to balance the four lines against the sequencer and the DAC.
 

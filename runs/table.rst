@@ -126,3 +126,12 @@ router's count of markers. Sign-off's own figures are in the run's record.
      - 0
      - 0 (router and kit deck)
      - 718,816
+   * - 012
+     - frozen RTL (0513206), balanced clock tree, full-load power window, one ``make signoff``
+     - GDS, whole sign-off: SIGNOFF FAIL on the record only (setup moved from +0.188)
+     - +0.012 (sign-off)
+     - 0.0 (sign-off)
+     - +0.0002 worst over corners (sign-off)
+     - 0
+     - 0 (router and kit deck)
+     - 719,929
