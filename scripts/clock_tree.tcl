@@ -98,6 +98,17 @@ foreach clock {clk hclk} {
 }
 if {[array size sink_branch] == 0} { fail "no clock sinks found" }
 
+# Every clocked pin that the timer knows must have been reached by the walk, so that a sink behind
+# a cell the walk does not follow is not left out of the figures
+set reached {}
+foreach name [array names sink_branch] { dict set reached [string map {\\ ""} $name] 1 }
+set missed {}
+foreach pin [sta::all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {![dict exists $reached $name]} { lappend missed $name }
+}
+if {[llength $missed]} { fail "[llength $missed] clock pins not reached from the clock ports, first [lindex $missed 0]" }
+
 # Parasitics of the clock nets. A SPEF from another database is read with warnings only, so every
 # clock net that has loads must be fully annotated.
 sta::redirect_string_begin
@@ -195,7 +206,7 @@ close $table
 
 # Expected branches and parasitics
 set expected [expr {[info exists ::env(CLOCK_TREE_BRANCHES)] ? $::env(CLOCK_TREE_BRANCHES) :
-  "clk:slot0 clk:slot1 clk:slot2 clk:slot3 clk:ungated clk:gated clk:sram hclk:ungated"}]
+  "clk:slot0 clk:slot1 clk:slot2 clk:slot3 clk:ungated clk:gated clk:sram hclk:ungated hclk:gated"}]
 set problems {}
 set missing {}
 foreach key $expected {

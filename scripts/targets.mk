@@ -204,6 +204,13 @@ selftest-clock-tree: $(SRAM_SLOW_VIEWS)
 	@grep -E '^FAIL clock tree: func_slow \(func slow: no sinks in branch clk:slot3[;)]' $(SELFTEST_DIR)/clock_tree.log
 	@grep -E -o '1 clock nets not fully in the parasitics, first g_slot.\[2.\]\.u_clock_gate\.u_cell/GCLK' $(SELFTEST_DIR)/clock_tree.log
 	@grep -E '^BRANCH clk +slot2 ' $(SELFTEST_DIR)/clock_tree/func_slow.log
+	SELFTEST_IN=$(TARGETS_DB) SELFTEST_OUT=$(SELFTEST_DIR)/sink_hidden.odb \
+	  $(TARGETS_OPENROAD) tests/cases/selftest_clock_tree/hide_sink.tcl > $(SELFTEST_DIR)/sink_hidden_db.log 2>&1
+	@grep '^clocked .* through selftest_clock_and' $(SELFTEST_DIR)/sink_hidden_db.log
+	@if $(MAKE) --no-print-directory check-clock-tree TARGETS_DIR=$(SELFTEST_DIR) TARGETS_DB=$(SELFTEST_DIR)/sink_hidden.odb \
+	  CLOCK_TREE_SESSIONS=func_slow > $(SELFTEST_DIR)/sink_hidden.log 2>&1; then echo "selftest: the hidden sink was not found"; exit 1; fi
+	@grep -E '^FAIL clock tree: func_slow \(1 clock pins not reached from the clock ports, first u_allocator.free_fresh\[2\]_reg/CLK' \
+	  $(SELFTEST_DIR)/clock_tree.log
 
 selftest-targets: $(TARGET_SELFTESTS)
 	@echo "selftest: every target check failed on its bad input"
