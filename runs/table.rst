@@ -135,3 +135,12 @@ router's count of markers. Sign-off's own figures are in the run's record.
      - 0
      - 0 (router and kit deck)
      - 719,929
+   * - 013
+     - frozen RTL (0513206), run 012's flow, record renewed, one ``make signoff`` from an empty build folder
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.012 (sign-off)
+     - 0.0 (sign-off)
+     - +0.0002 worst over corners (sign-off)
+     - 0
+     - 0 (router and kit deck)
+     - 719,929
