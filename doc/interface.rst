@@ -110,7 +110,7 @@ Every output comes straight from a flip-flop. Request and DAC inputs go straight
      -
      - scan chains, stitched by the flow
 
-Budgets are the external delay on each side of the port, counted from the mean clock arrival at the block's registers. Scan ports are timed only in shift mode, at 40 ns on both clocks.
+Budgets are the external delay on each side of the port, counted from the mean clock arrival at the block's registers. Scan ports are timed in shift mode from the mean arrival of their chain's clock at 40 ns, with 16 ns on each side, and in functional mode at 3.0 ns, where the chains hold still.
 
 Timebase
 --------

@@ -1,0 +1,143 @@
+Integrating dds_line
+====================
+
+``dds_line`` is one drive line's digital back end, hardened as a flat macro in IHP SG13G2, and the chip places four of them beside the sequencer. The hand-off views are the GDS (with the kit's cell and SRAM layouts merged in), the abstract LEF, Liberty views per mode at the slow and fast corners, the netlist with and without supply pins, SPEF and the SDC of each mode and corner. Every figure below is from run 013, the signed-off build of commit d4098f1, unless another source is named. What the ports do cycle by cycle is stated in the interface specification ("Interface of dds_line"), and how the block works in the specification.
+
+Outline and pins
+----------------
+
+The die is 1572.96 x 1130.22 um (1,777,791 um2) with its origin at the south-west corner. The core runs from (7.68, 7.56) to (1565.28, 1122.66) um, which is 1557.60 x 1115.10 um (run 013's final DEF). The LEF carries only the die and not the core. It obstructs Metal1 to TopMetal1 over the whole width from y = 6.93 to 1123.29 um, which is the extent of the block's own shapes, and it does not obstruct TopMetal2.
+
+Every signal pin is a 0.8 x 0.2 um Metal3 rectangle on the die edge, centred on the 0.42 um Metal3 track grid. The west pins are nominally 2.52 um apart and the DAC pins 5.04 um, so a neighbouring pair can sit one track closer or further after rounding. Positions below are the pin centres along the edge, counted from the south-west corner (y on the west and east edges). The request pins take the upper part of the west edge, the clock, reset and test pins sit near its middle, the AHB pins below them, and the DAC pins are centred on the east edge. The fabric chain's scan pins sit with the AHB pins because chain 7 shifts on ``hclk``. The north and south edges carry no pins.
+
+The tables are generated from run 013's hand-off LEF by ``scripts/lef_pins.py`` (``python3 scripts/lef_pins.py build/flow/handoff/dds_line.lef doc/pins_table.rst``). The script fails when the LEF is missing, when a pin does not touch exactly one edge of the outline, or when it meets a statement that it does not parse.
+
+.. include:: pins_table.rst
+
+Sign-off drove every input from ``sg13g2_buf_4`` and loaded every output with 10 fF. The chip must buffer near the pins where its drivers are weaker or its wires heavier, in particular on the DAC outputs to the converter at the die edge, or time the block again with its own drivers and loads.
+
+The LEF holds no antenna figures for the pins, so the chip's router cannot judge the antenna ratio of wires that end on the block's inputs. The chip's antenna check on the merged layout must cover them.
+
+Supplies and the chip's grid
+----------------------------
+
+The block's supply pins are its TopMetal1 straps, listed in the last table above (21 straps per net, 2.2 um wide, 75.6 um pitch, each VDD strap 6.2 um east of a VSS strap). Below them the block has Metal5 straps across the core and Metal1 rails. Signals route on Metal2 to Metal5, and TopMetal2 over the block belongs to the chip.
+
+The chip feeds the block through its own TopMetal2 straps, which must cross the TopMetal1 straps with a TopVia2 at every crossing of the same net. The block's IR-drop figure assumes east-west TopMetal2 straps in VDD and VSS pairs with one of each net every 150 um, counted from the block's south edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal2 strap at y (um)
+     - Crossings
+   * - VDD
+     - 75, 225, 375, 525, 675, 825, 975
+     - 147 (7 straps x 21)
+   * - VSS
+     - 150, 300, 450, 600, 750, 900, 1050
+     - 147 (7 straps x 21)
+
+The chip's grid has not been drawn yet, so this pitch is an assumption that the chip has to confirm. A coarser grid, or straps that miss some of the block's straps, raises the block's drop above the figure below, which holds for these positions only.
+
+At full load (the workload's load window) a line takes 85.92 mW at the typical corner, 23.03 mW of it in the SRAMs (run 013 sign-off). That is about 72 mA per line at 1.20 V, or 344 mW for the four lines.
+
+Clocks and port timing
+----------------------
+
+``clk`` (7.5 ns) and ``hclk`` (20 ns) are asynchronous to each other, and both run at 40 ns in the shift mode. The insertion delays below are nominal, without OCV derates, and come from the final database with sign-off's extracted parasitics (the specification, "Clock tree", and ``make check-clock-tree`` on run 013). The ``func`` and ``shift`` modes give the same figures. The SRAM clock pins are placed 0.75 ns early on purpose and are left out of the register figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` registers min / mean / max (ns)
+     - ``clk`` skew (ns)
+     - SRAM clock pins (ns)
+     - ``hclk`` registers min / mean / max (ns)
+     - ``hclk`` skew (ns)
+   * - slow (1.08 V, 125 C)
+     - 2.706 / 2.894 / 3.188
+     - 0.482
+     - 2.170 to 2.484
+     - 0.805 / 0.879 / 0.934
+     - 0.129
+   * - typical (1.20 V, 25 C)
+     - 1.658 / 1.778 / 1.957
+     - 0.300
+     - 1.343 to 1.520
+     - 0.500 / 0.544 / 0.577
+     - 0.077
+   * - fast (1.32 V, -40 C)
+     - 1.080 / 1.167 / 1.285
+     - 0.205
+     - 0.900 to 0.998
+     - 0.332 / 0.358 / 0.378
+     - 0.045
+
+The port budgets of the interface specification ("Ports") count from the mean clock arrival at the block's registers, not from the clock pin. For example, at the slow corner a ``clk`` edge reaches the block's registers on average 2.894 ns after it reaches the ``clk`` pin. A request input may change from that mean arrival until 3.0 ns after it and must then hold until the next edge's mean arrival. The minimum budget of every port is 0 ns, so no input may change before the mean arrival. The chip's tree must therefore deliver the sequencer's and the DAC's clocks aligned with the mean arrival at every corner. The four lines have the same insertion delay because they are the same macro.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released by the sequencer on one ``clk`` edge that all four lines share. Its release is timed like a request input, with the 3.0 ns budget at each line's pin. The chip must route it from the sequencer to the four lines within that budget, because the block's two reset flip-flops only add a fixed delay and every line's timebase starts a fixed number of edges after the release. One stamp then means the same cycle on every line. ``test_mode`` bypasses the two flip-flops.
+
+``hresetn`` is the AHB reset, released on an ``hclk`` edge and timed as an AHB input (9.0 ns). The block has no synchronizer on it, so the chip must release it synchronously to ``hclk``, for example from the fabric's own reset synchronizer. Each reset acts alone as stated in the interface specification ("Resets"). Both resets are held high during scan shift.
+
+Scan
+----
+
+In the shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz (40 ns), and each chain shifts one bit per rising edge of its clock from ``scan_in[c]`` to ``scan_out[c]``. No chain inverts its data. In the functional mode both controls are 0. The lengths below are the chains traced in the hand-off netlist by the scan shift simulation of run 013, in which 64 bits passed through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Input
+     - Output
+   * - 0 to 5
+     - ``clk``
+     - 716 each
+     - ``scan_in[0]`` to ``scan_in[5]``
+     - ``scan_out[0]`` to ``scan_out[5]``
+   * - 6
+     - ``clk``
+     - 717
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``hclk``
+     - 148
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The chains hold 5,161 flops, which is every flop of the block. The scan ports are timed from the mean arrival of their chain's clock, at 16 ns on both sides in the shift mode and at 3.0 ns in the functional mode, where the chains hold still.
+
+What the chip adds and checks
+-----------------------------
+
+Run 013's sign-off passed DRC with the kit's main rules, LVS, antennas and static IR drop. These items are left to the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State in the block
+     - What the chip must do
+   * - Metal and active fill, density rules
+     - The block places filler cells but draws no fill, and the kit's density rules were not run.
+     - Fill the block's area with the chip and check density over the whole die. Fill adds coupling capacitance that the block's SPEF does not contain, and setup (+0.012 ns) and fast-corner hold (+0.0002 ns) have little margin, so the block must be timed again with parasitics extracted after fill.
+   * - IHP's extra DRC rules
+     - Left out of run 013's sign-off, as at a release above 10,000 cells. A separate DRC run with them passed 862 KLayout rules on run 012's GDS, which KLayout's LayoutDiff reads as identical to run 013's.
+     - Run them on the chip.
+   * - SRAM macros
+     - The four kit SRAMs are black boxes in the block's DRC and LVS. The GDS contains the kit's SRAM layouts.
+     - Check the SRAMs as the kit prescribes. A chip DRC on the merged layout sees their insides for the first time.
+   * - Static IR drop
+     - 0.118% on VDD and 0.134% on VSS at full load, fed at the 147 modelled crossings per net (run 013 sign-off).
+     - The drops of the two levels add. The block uses about 0.13% of the specification's 2% per rail, so the chip's grid may use the remaining 1.87% on VSS and 1.88% on VDD, provided it feeds the block at the assumed crossings or denser.
+   * - Clock balance
+     - Insertion delays as in the table above.
+     - Balance the four lines against the sequencer and the DAC so that the port budgets hold at every corner.
