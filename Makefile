@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco gds views all power-feeds check-power-feeds check-power-feeds-selftest picture-routed signoff signoff-run check-targets ci ci-flow ci-check ci-check-selftest print-placed-odb timing check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan place cts route eco gds views all handoff power-feeds check-power-feeds check-power-feeds-selftest picture-routed signoff signoff-run check-targets ci ci-flow ci-check ci-check-selftest print-placed-odb timing check-floorplan check-floorplan-selftest \
   picture clean-flow FORCE
 
 BUILD ?= build/flow
@@ -36,6 +36,7 @@ endef
 # unit slip for 64 fF that stops repair_design (RSZ-0169), so the copies carry 0.064 pF
 export SRAM_SLOW_VIEWS := $(foreach m,$(SRAM_MASTERS),$(BUILD)/views/$(m)_slow_1p08V_125C.lib)
 export SRAM_FAST_VIEWS := $(foreach m,$(SRAM_MASTERS),$(BUILD)/views/$(m)_fast_1p32V_m55C.lib)
+export SRAM_TYP_VIEWS := $(foreach m,$(SRAM_MASTERS),$(BUILD)/views/$(m)_typ_1p20V_25C.lib)
 $(BUILD)/views/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
 	sed -E 's/max_capacitance *: *"6\.4e-14"/max_capacitance : 0.064/' $< > $@
@@ -183,17 +184,31 @@ $(BUILD)/final.gds: $(HASH)/gds $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 
 # Final timing and Liberty views, each mode and corner in a session of its own
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typ fast
 FINAL_REPORTS := $(foreach c,$(VIEW_CORNERS),$(foreach m,func shift,$(BUILD)/reports/6_final_$(m)_$(c).txt))
 $(HASH)/views: $(HASH)/final FORCE
 	$(call stage_hash,flow/views.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),FUNC_SDC SHIFT_SDC,$(HASH)/final)
-$(BUILD)/reports/6_final_%.txt: $(HASH)/views $(BUILD)/final.odb $(HANDOFF)/$(DESIGN_TOP).spef
+$(BUILD)/reports/6_final_%.txt: $(HASH)/views $(BUILD)/final.odb $(HANDOFF)/$(DESIGN_TOP).spef $(SRAM_TYP_VIEWS)
 	MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/6_final_$*.log
 
 views: $(FINAL_REPORTS)
 	@cat $(FINAL_REPORTS)
 
 all: gds views
+
+# Hand-off views in one folder, with a manifest of checksums and the commit that built them
+RELEASE_DIR := $(BUILD)/release
+handoff: all
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	cp $(BUILD)/final.gds $(RELEASE_DIR)/$(DESIGN_TOP).gds
+	cp $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF)/$(DESIGN_TOP)_pg.v $(RELEASE_DIR)/
+	for corner in $(VIEW_CORNERS); do cp $(BUILD)/final_$$corner.spef $(RELEASE_DIR)/$(DESIGN_TOP)_$$corner.spef; done
+	for corner in $(VIEW_CORNERS); do for mode in func shift; do \
+	  cp $(HANDOFF)/$(DESIGN_TOP)_$${mode}_$$corner.lib $(HANDOFF)/$(DESIGN_TOP)_$${mode}_$$corner.sdc $(RELEASE_DIR)/; done; done
+	{ echo "commit $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ' with local changes')"; \
+	  cd $(RELEASE_DIR) && sha256sum $$(ls | grep -v '^MANIFEST$$'); } > $(RELEASE_DIR)/MANIFEST
+	@cat $(RELEASE_DIR)/MANIFEST
 
 # Feed points for the IR-drop check: signoff's [power] table, from the grid stage's TopMetal1 straps.
 # check-power-feeds fails when the committed table differs from what the grid gives now.

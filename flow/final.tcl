@@ -24,6 +24,8 @@ write_abstract_lef -bloat_occupied_layers [stage_path handoff/$::env(DESIGN_TOP)
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [stage_path handoff/$::env(DESIGN_TOP).spef]
+# The typical corner takes the nominal extraction
+write_spef [stage_path final_typ.spef]
 # Each adjust_rc scales the extracted values, not the last adjusted ones
 foreach {corner factor} $::env(CORNER_CAPACITANCE) {
   adjust_rc -cc_factor $factor -gndc_factor $factor

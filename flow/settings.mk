@@ -8,6 +8,7 @@ export TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SLOW_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export SRAM_MASTERS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 export SRAM_LEF ?= $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 export SRAM_SLOW_LIBERTY ?= $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
