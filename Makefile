@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco gds views all handoff power-feeds check-power-feeds check-power-feeds-selftest picture-routed signoff signoff-run check-targets ci ci-flow ci-check ci-check-selftest print-placed-odb timing check-floorplan check-floorplan-selftest \
+.PHONY: synth size-by-unit floorplan place cts route eco gds views all handoff power-feeds check-power-feeds check-power-feeds-selftest picture-routed signoff signoff-run check-targets ci ci-flow ci-check ci-check-selftest print-placed-odb timing check-floorplan check-floorplan-selftest \
   picture clean-flow FORCE
 
 BUILD ?= build/flow
@@ -56,6 +56,13 @@ $(BUILD)/synth.v: $(HASH)/synth
 	@cat $(BUILD)/synth_cells.txt
 
 synth: $(BUILD)/synth.v
+
+# Cells by unit, from the same synthesis steps with the hierarchy kept (the flat netlist has no units).
+# The hierarchy table gives each module's own cells, without those of its submodules.
+size-by-unit:
+	@mkdir -p $(BUILD)/size $(LOGS)
+	SIZE_DIR=$(BUILD)/size yosys -q -l $(LOGS)/size_by_unit.log -c scripts/size_by_unit.tcl
+	@sed -n '/=== design hierarchy ===/,/ wires$$/p' $(BUILD)/size/size_by_unit.txt
 
 # Floorplan with scan cells, macros, pins and power grid
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN TRACK_PITCH_X TRACK_PITCH_Y MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER

@@ -165,6 +165,71 @@ Memories
 
 A state-table row holds the offset in bits 23:0 and the frequency in bits 55:32. Read data arrives about 5.2 ns after the clock at the slow corner, so every SRAM output goes straight into a flip-flop placed next to the macro. BIST inputs are tied off and A_DLY is tied high.
 
+Size
+----
+
+The plan's figure of about 32,000 placed cells was an estimate made before the RTL was written. Four slots are the fewest that sustain one 16-sample request every two cycles, because each pulse plays for eight cycles. With them the frozen RTL synthesizes to 45,303 cells, 36,812 of them logic cells without buffers and tie cells, and the routed block places 45,976 standard cells (run 013, sign-off's size and placement checks). That is the block's size, and the plan's estimate is replaced by it.
+
+By unit, synthesis with the hierarchy kept gives the following (``make size-by-unit``, the flow's synthesis steps without flattening and without the inferred clock gates, so the total is 2.8% above the flat netlist's). Each SRAM counts as one cell of its unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - one NCO slot, with its four sine tables
+     - 6,086 to 6,124 (24,426 for the four)
+   * - allocator
+     - 7,318
+   * - request buffer
+     - 5,692
+   * - phase restore
+     - 3,709
+   * - combiner
+     - 2,163
+   * - bus (AHB slave, bridge, configuration registers)
+     - 1,349
+   * - envelope banks' logic, both banks
+     - 1,260
+   * - timebase and its copies
+     - 652
+   * - reset synchronizer and slot clock gates
+     - 10
+   * - total
+     - 46,575
+
+On the routed database of run 013 the placed cells come from these sources (``scripts/cell_breakdown.py``, by instance name and cell type):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+   * - logic gates
+     - 27,401
+   * - flip-flops
+     - 5,025
+   * - buffers and inverters from synthesis
+     - 4,315
+   * - placement and timing repair buffers
+     - 3,694
+   * - clock tree (tree builder, balancing chains, SRAM and slew buffers)
+     - 2,137
+   * - tie cells (every flop has a reset pin, and constants)
+     - 2,123
+   * - hold buffers
+     - 695
+   * - cloned registers and gates
+     - 264
+   * - port buffers
+     - 208
+   * - clock gates
+     - 70
+   * - antenna diodes
+     - 44
+   * - total, fillers and SRAMs aside
+     - 45,976
+
 Floorplan
 ---------
 
