@@ -35,7 +35,7 @@ Known gaps (doc/verification.rst): four mutants survive, three argued unobservab
 | DRC (kit deck, main rules), LVS, routing, antennas | clean | clean | sign-off of run 013 |
 | Testbench coverage, lines and branches | 90% | 100%, 99.76% | sign-off of run 013 |
 | Mutants caught, all and control | 85%, 70% | 90%, 95% | sign-off of run 013 |
-| Placed cells | about 32,000 | 45,976 placed, 36,812 logic cells | run 013 |
+| Placed cells | about 32,000 planned (an estimate; the specification's "Size" gives the breakdown) | 45,976 placed, 36,812 logic cells | run 013 |
 
 Outline of run 013: die 1572.96 x 1130.22 um, core 1557.60 x 1115.10 um, 51.9% at the floorplan and 57.9% routed. The IR-drop feed points model a chip TopMetal2 grid of VDD and VSS straps every 150 um (doc/specification.rst, "Clock, power and timing"); the chip's real grid has to confirm that pitch. Clock insertion delays by corner, for balancing the chip's tree, are in the specification's "Clock tree" section.
 
