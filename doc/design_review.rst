@@ -121,7 +121,7 @@ The specification changed the take rules, so it was reviewed again in the same w
      - Every slot ends its last pulse at 1001 and nothing arrives for 2^23 cycles. The 24-bit difference to the old end then reads negative, every slot looks busy, and the next request is late and blocks both lanes for another 63 ms.
      - high
      - Each slot has a busy flag and a pending flag, and times are compared only while a flag is set. A slot with neither is always free.
-     - not simulated, because it takes 2^23 cycles. The allocator compares times only while a slot's busy flag is set
+     - ``timebase_wrap`` (every slot idle for 2^24 - 4,600 cycles, then four starts on one stamp), ``slot_replay`` (slot 1 taken again 2^24 - 10 cycles after its last start)
    * - T2
      - Layers of four starts nine cycles apart: the first layer is granted at S-20 to S-14, the next one's first grant falls three cycles after the last, which was banned, and its fourth request is late.
      - medium

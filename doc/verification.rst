@@ -40,8 +40,21 @@ Testbench
      - timed pulses on the stated cycle after two resets, and a 524,112-cycle idle stretch that takes the timebase past 2^19 before four simultaneous starts
    * - ``mixed_1``, ``mixed_2``
      - random mixes of everything above
+   * - ``timebase_wrap``
+     - long run of 16,778,516 cycles: every slot idle for 2^24 - 4,600 cycles, then four simultaneous starts, two late requests whose stamps read as past (just over 2^23 ahead) and come to read as future while they wait, timed stamps straddling the wrap at 2^24, a timed pulse and immediates that play through it
+   * - ``slot_replay``
+     - long run of 16,777,816 cycles: slot 1 is taken again ten cycles before the timebase returns to its last start, while slot 0 plays through the wrap
 
 Each run has a watchdog and ends with ``BENCH PASS`` only when everything matched. The workload run prints the figures that the specification's goals read: ``request_interval_cycles`` 2.00, ``latency_cycles`` 21 and ``latency_spread_cycles`` 0, and the other immediate runs print 21 and 0 as well.
+
+Long runs
+---------
+
+The two long runs cross the timebase wrap, which takes about a minute each in Verilator, so they are not among the bench's sign-off runs. ``make check-long-run`` builds the bench from the sources in ``design.json`` with the kit's SRAM models, runs both cases side by side and prints ``PASS long run`` only when both end with ``BENCH PASS``. A mismatch, the bench's watchdog, a crash or the wall-clock limit (600 s a case) fails it. ``make signoff`` runs it with the other target checks. In the runs of ``make check-long-run`` on the present RTL both cases passed side by side in 51 s to 68 s, and each printed ``latency_cycles`` 21 and ``latency_spread_cycles`` 0.
+
+Most of each long run is one quiet stretch, which the bench checks against zero outputs and ``req_ready`` high and which ``dac.hex`` leaves out. The generator runs the model on the cycles before and after the middle of that stretch as two runs, the second starting from the timebase that the bench has there. It refuses a case in which anything is pending or late at that point, so the second run starts from the same state as the line.
+
+``make selftest-long-run`` shows that the check fails on a copy of ``timebase_wrap`` with one sample changed in the cycle in which the timebase wraps (``BENCH FAIL ... cycle 16777216``), and on a 5 s wall-clock limit.
 
 Coverage and mutants
 --------------------
@@ -60,11 +73,11 @@ Sign-off's coverage check gave 100% of lines and 99.76% of branches. Its mutant 
    * - bit 8 of slot 3's ``pairs_left`` inverted
      - The register is only loaded with 2L-1, which is odd. Inverting the top bit adds 256 modulo 512 at every step, and an early zero would need an even count, so the count still reaches zero on the same step.
    * - slot 1's ``armed_valid`` stuck at 1 after it clears
-     - The slot would replay its old armed pulse, but only when it is granted again within a few cycles of exactly 2^24 cycles after its last start. That needs a run of about 85 s, beyond the bench's time. This survivor stands as a known gap.
+     - The slot replays its old armed pulse, but only when it is granted again within a few cycles of exactly 2^24 cycles after its last start, which the bench's runs never reach. The long run ``slot_replay`` tries one such grant, ten cycles before the old start. With the mutation applied to a copy of the RTL (slot 1 only), that run fails at cycle 2^24 + 80, where slot 1 plays its old pulse again. Sign-off's mutant check does not run the long runs, so it still lists this survivor.
 
 The first three arguments are reasoning only. Sign-off's proof left them undecided.
 
 Not simulated
 -------------
 
-The timebase wrap at 2^24 and the half range at 2^23 are covered only by the model's unit tests, so a fault in timebase bits 20 to 23 would go unseen. ``LATE_COUNT`` saturation is not reached (the largest count in a run is 250). Scan and ``test_mode`` are exercised only by the scan shift simulation of the netlist, not by this testbench. The race of an envelope write against a pulse that plays the same word is not tested, because the specification tells software to avoid it.
+Requests are taken with every timebase bit at 1 and at 0 only in the long runs, which are outside sign-off's bench and mutant checks. The timebase passes 2^23 only inside their quiet stretch, where no request is taken. ``LATE_COUNT`` saturation is not reached (the largest count in a run is 250). Scan and ``test_mode`` are exercised only by the scan shift simulation of the netlist, not by this testbench. The race of an envelope write against a pulse that plays the same word is not tested, because the specification tells software to avoid it.

@@ -27,7 +27,8 @@ TARGETS_TYP_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 TARGETS_OPENROAD := openroad -no_init -no_splash -threads $(TARGETS_THREADS) -exit
 TARGETS_KIT_ENV := TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" TARGETS_PDK=$(TARGETS_PDK)
 
-TARGET_CHECKS := check-idle-power check-stage-spread check-sample-fanout check-reset-x check-scan-shift check-clock-tree
+TARGET_CHECKS := check-idle-power check-stage-spread check-sample-fanout check-reset-x check-scan-shift check-clock-tree \
+  check-long-run
 TARGET_SELFTESTS := $(patsubst check-%,selftest-%,$(TARGET_CHECKS))
 .PHONY: check-targets selftest-targets $(TARGET_CHECKS) $(TARGET_SELFTESTS)
 
@@ -131,11 +132,21 @@ check-clock-tree: $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 	    count, worst["clk"], at["clk"], worst["hclk"], at["hclk"]; \
 	}' 2>&1 | tee $(TARGETS_DIR)/clock_tree.log
 
+# RTL runs of the testbench across the timebase wrap, every cycle against the model. Each case
+# runs in a process of its own, in about a minute.
+LONG_RUN_CASES ?= timebase_wrap slot_replay
+LONG_RUN_SECONDS ?= 600
+
+check-long-run:
+	@mkdir -p $(TARGETS_DIR)
+	set -o pipefail; LONG_RUN_DIR=$(TARGETS_DIR)/long_run LONG_RUN_THREADS=$(TARGETS_THREADS) \
+	  LONG_RUN_SECONDS=$(LONG_RUN_SECONDS) bash scripts/long_run.sh $(LONG_RUN_CASES) 2>&1 | tee $(TARGETS_DIR)/long_run.log
+
 # Every check runs, and the run fails if any of them fails
 check-targets:
 	@failed=""; \
 	for check in $(TARGET_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	grep -h -E '^(PASS|FAIL) ' $(foreach log,idle_power stage_spread sample_fanout reset_x scan_shift clock_tree,$(TARGETS_DIR)/$(log).log) || true; \
+	grep -h -E '^(PASS|FAIL) ' $(foreach log,idle_power stage_spread sample_fanout reset_x scan_shift clock_tree long_run,$(TARGETS_DIR)/$(log).log) || true; \
 	if [ -n "$$failed" ]; then echo "target checks failed:$$failed"; exit 1; fi
 
 # Each check must fail on its bad input in tests/cases, for the reason that the input
@@ -211,6 +222,26 @@ selftest-clock-tree: $(SRAM_SLOW_VIEWS)
 	  CLOCK_TREE_SESSIONS=func_slow > $(SELFTEST_DIR)/sink_hidden.log 2>&1; then echo "selftest: the hidden sink was not found"; exit 1; fi
 	@grep -E '^FAIL clock tree: func_slow \(1 clock pins not reached from the clock ports, first u_allocator.free_fresh\[2\]_reg/CLK' \
 	  $(SELFTEST_DIR)/clock_tree.log
+
+# The long run must fail on a copy of timebase_wrap with one sample changed in the cycle in which
+# the timebase wraps (row 4600 of dac.hex, after the header line), and on its wall-clock limit.
+LONG_RUN_SELFTEST := $(SELFTEST_DIR)/long_run
+
+selftest-long-run:
+	@rm -rf $(LONG_RUN_SELFTEST) && mkdir -p $(LONG_RUN_SELFTEST)/data/tests/cases
+	cp -r tests/cases/timebase_wrap $(LONG_RUN_SELFTEST)/data/tests/cases/
+	python3 -c "import sys; path = sys.argv[1]; lines = open(path).readlines(); \
+	  lines[4601] = lines[4601][:15] + '%x' % (int(lines[4601][15], 16) ^ 1) + '\n'; open(path, 'w').writelines(lines)" \
+	  $(LONG_RUN_SELFTEST)/data/tests/cases/timebase_wrap/dac.hex
+	@if LONG_RUN_DIR=$(LONG_RUN_SELFTEST) LONG_RUN_DATA=$(LONG_RUN_SELFTEST)/data LONG_RUN_THREADS=$(TARGETS_THREADS) \
+	  bash scripts/long_run.sh timebase_wrap > $(LONG_RUN_SELFTEST)/changed_sample.log 2>&1; \
+	  then echo "selftest: the changed sample was not found"; exit 1; fi
+	@grep -E '^BENCH FAIL .* cycle 16777216: DAC i0 q0 i1 q1 expected' $(LONG_RUN_SELFTEST)/changed_sample.log
+	@grep -E '^FAIL long run: timebase_wrap \(BENCH FAIL, ' $(LONG_RUN_SELFTEST)/changed_sample.log
+	@if LONG_RUN_DIR=$(LONG_RUN_SELFTEST) LONG_RUN_SECONDS=5 LONG_RUN_THREADS=$(TARGETS_THREADS) \
+	  bash scripts/long_run.sh timebase_wrap > $(LONG_RUN_SELFTEST)/time_limit.log 2>&1; \
+	  then echo "selftest: the wall-clock limit did not stop the run"; exit 1; fi
+	@grep -E '^FAIL long run: timebase_wrap \(stopped by the 5 s limit\)' $(LONG_RUN_SELFTEST)/time_limit.log
 
 selftest-targets: $(TARGET_SELFTESTS)
 	@echo "selftest: every target check failed on its bad input"

@@ -12,7 +12,7 @@ Since run 011 the clock tree's gated branches are balanced from timed arrivals, 
 
 What sign-off left out, from its own notes: IHP's extra DRC rules (`decks.extra_rules` is false over 10,000 cells, as at a release; a separate `--only drc` run with them on passed 862 rules on run 012's GDS, which equals run 013's), the kit's density rules (not enabled; the flow places fill cells but draws no metal fill), the SRAMs' insides (the kit's black boxes), 4 of 16,735 equivalence points that rest on 20,000 random cycles rather than a proof, and glitch power (the activity comes from a run without cell delays).
 
-Known gaps (doc/verification.rst): four mutants survive, three argued unobservable by reasoning only and one (slot 1's `armed_valid`) that needs a run of 2^24 cycles; the timebase wrap at 2^24 and the half range at 2^23 are covered only by the model's unit tests; the IR-drop figure rests on an assumed chip grid; nested clock gates are not rebalanced, which leaves 0.45 ns inside slot 3's branch.
+Known gaps (doc/verification.rst): sign-off's mutant check leaves four survivors, three argued unobservable by reasoning only and one (slot 1's `armed_valid`) that only a run of 2^24 cycles reaches; `make check-long-run` now runs two 16.8-million-cycle RTL cases across the timebase wrap against the model, and one of them fails on that mutant, but they are outside sign-off's bench and mutant checks, and no request is taken while the timebase is near 2^23; the IR-drop figure rests on an assumed chip grid; nested clock gates are not rebalanced, which leaves 0.45 ns inside slot 3's branch.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ The test command that CI runs is
 
 It runs the model's unit tests, `signoff run signoff/dds_line.toml --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with its constraint and supply checks, `signoff run --early` on that database, the floorplan check with its self-test, and a comparison of the committed IR-drop feed points with the grid (with its self-test), and ends with a line of passed and failed counts.
 
-`make signoff THREADS=8` rebuilds every stage from the RTL to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC), runs the whole sign-off and then the project's own target checks (`make check-targets`: idle power, stage spread, sample fanout, reset X, scan shift and the clock tree by branch). It took 103 minutes for run 013. Sign-off's idle-window power comes from the same configuration with `-D power_from=idle_start_ns -D power_to=idle_end_ns --only power`. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views`. `make handoff` collects the hand-off views in `build/flow/release/`: the GDS, the abstract LEF, the netlist with and without supply pins, SPEF at the slow, typical and fast corners, and Liberty and SDC for each mode at each of those corners, with a `MANIFEST` of their checksums and the commit that built them. The views are not committed. After a change to the power grid, `make power-feeds` writes the IR-drop feed points again (`signoff/power_feeds.toml`, a generated file), and CI's `make check-power-feeds` fails until it is committed.
+`make signoff THREADS=8` rebuilds every stage from the RTL to GDS and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC), runs the whole sign-off and then the project's own target checks (`make check-targets`: idle power, stage spread, sample fanout, reset X, scan shift, the clock tree by branch and the long runs across the timebase wrap). It took 103 minutes for run 013. Sign-off's idle-window power comes from the same configuration with `-D power_from=idle_start_ns -D power_to=idle_end_ns --only power`. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views`. `make handoff` collects the hand-off views in `build/flow/release/`: the GDS, the abstract LEF, the netlist with and without supply pins, SPEF at the slow, typical and fast corners, and Liberty and SDC for each mode at each of those corners, with a `MANIFEST` of their checksums and the commit that built them. The views are not committed. After a change to the power grid, `make power-feeds` writes the IR-drop feed points again (`signoff/power_feeds.toml`, a generated file), and CI's `make check-power-feeds` fails until it is committed.
 
 ## Repository
 
