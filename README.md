@@ -6,7 +6,7 @@
 
 ## Status
 
-The whole sign-off passes: `SIGNOFF PASS` with 30 checks passed and four not applicable (frozen, rebuilt, levels, faults) on run 013, a single `make signoff THREADS=8` from an empty build folder on commit d4098f1. The RTL is complete at full size and frozen at commit 0513206, and the outline is frozen with it (die area at most 1,778,000 um2 in the specification's limits). `signoff/pending` is empty. The project's own target checks all pass on run 013's database. The figures below name the run that made them, and `runs/` describes each run.
+The whole sign-off passes: `SIGNOFF PASS` with 30 checks passed and four not applicable (frozen, rebuilt, levels, faults) on run 013, a single `make signoff THREADS=8` from an empty build folder on commit d4098f1. The RTL is complete at full size and frozen at commit 0513206, and the outline is frozen with it (die area at most 1,778,000 um2 in the specification's limits). `signoff/pending` is empty. The project's own target checks all pass on run 013's database. The figures below name the run that made them, and `runs/` describes each run. Later commits add the long runs across the timebase wrap, the integration notes, `make handoff` with typical-corner views (the final stage now also writes the typical SPEF) and the size breakdown; `make signoff` has not yet been run on them as a whole.
 
 Since run 011 the clock tree's gated branches are balanced from timed arrivals, which took the register skew at the slow corner from 1.02 to 0.48 ns, and sign-off's power and IR drop are those of full load (the workload's load window) rather than the average over the whole workload run. The price is thin timing margins: setup +0.012 ns and fast-corner hold +0.0002 ns, because the ECO's repair times its changes with wire-load estimates and does not time the block again after routing (runs/012-balanced-clock-tree.rst).
 
