@@ -194,9 +194,10 @@ gds: $(BUILD)/final.gds
 VIEW_CORNERS := slow typ fast
 FINAL_REPORTS := $(foreach c,$(VIEW_CORNERS),$(foreach m,func shift,$(BUILD)/reports/6_final_$(m)_$(c).txt))
 $(HASH)/views: $(HASH)/final FORCE
-	$(call stage_hash,flow/views.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),FUNC_SDC SHIFT_SDC,$(HASH)/final)
+	$(call stage_hash,flow/views.tcl flow/timing_model.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),FUNC_SDC SHIFT_SDC,$(HASH)/final)
 $(BUILD)/reports/6_final_%.txt: $(HASH)/views $(BUILD)/final.odb $(HANDOFF)/$(DESIGN_TOP).spef $(SRAM_TYP_VIEWS)
 	MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/6_final_$*.log
+	MODE=$(word 1,$(subst _, ,$*)) CORNERS=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/6_model_$*.log
 
 views: $(FINAL_REPORTS)
 	@cat $(FINAL_REPORTS)
@@ -247,7 +248,7 @@ SIGNOFF_JOBS ?= 8
 -include scripts/targets.mk
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) all
+	$(MAKE) handoff
 	$(MAKE) signoff-run
 
 signoff-run:

@@ -1,7 +1,7 @@
 Integrating dds_line
 ====================
 
-``dds_line`` is one drive line's digital back end, hardened as a flat macro in IHP SG13G2, and the chip places four of them beside the sequencer. The hand-off views are the GDS (with the kit's cell and SRAM layouts merged in), the abstract LEF, Liberty views per mode at the slow and fast corners, the netlist with and without supply pins, SPEF and the SDC of each mode and corner. Every figure below is from run 013, the signed-off build of commit d4098f1, unless another source is named. What the ports do cycle by cycle is stated in the interface specification ("Interface of dds_line"), and how the block works in the specification.
+``dds_line`` is one drive line's digital back end, hardened as a flat macro in IHP SG13G2, and the chip places four of them beside the sequencer. The hand-off views are the GDS (with the kit's cell and SRAM layouts merged in), the abstract LEF, Liberty views per mode at the slow, typical and fast corners, the netlist with and without supply pins, SPEF and the SDC of each mode and corner. Every figure below is from run 013, the signed-off build of commit d4098f1, unless another source is named. What the ports do cycle by cycle is stated in the interface specification ("Interface of dds_line"), and how the block works in the specification.
 
 Outline and pins
 ----------------
@@ -14,7 +14,7 @@ The tables are generated from run 013's hand-off LEF by ``scripts/lef_pins.py`` 
 
 .. include:: pins_table.rst
 
-Sign-off drove every input from ``sg13g2_buf_4`` and loaded every output with 10 fF. The chip must buffer near the pins where its drivers are weaker or its wires heavier, in particular on the DAC outputs to the converter at the die edge, or time the block again with its own drivers and loads.
+Sign-off drove every input from ``sg13g2_buf_4`` and loaded every output with 10 fF. The chip must buffer near the pins where its drivers are weaker or its wires heavier, in particular on the DAC outputs to the converter at the die edge, or time the block again with its own drivers and loads. The Liberty views are written without those drivers (``flow/timing_model.tcl``), since the chip times its own drivers into the pins' capacitance: a driver on a port would be counted into every arc from it, and on the clock ports into every clock-to-output and setup arc. The hand-off SDC keeps the drivers as sign-off read them.
 
 The LEF holds no antenna figures for the pins, so the chip's router cannot judge the antenna ratio of wires that end on the block's inputs. The chip's antenna check on the merged layout must cover them.
 
@@ -45,7 +45,7 @@ At full load (the workload's load window) a line takes 85.92 mW at the typical c
 Clocks and port timing
 ----------------------
 
-``clk`` (7.5 ns) and ``hclk`` (20 ns) are asynchronous to each other, and both run at 40 ns in the shift mode. The insertion delays below are nominal, without OCV derates, and come from the final database with sign-off's extracted parasitics (the specification, "Clock tree", and ``make check-clock-tree`` on run 013). The ``func`` and ``shift`` modes give the same figures. The SRAM clock pins are placed 0.75 ns early on purpose and are left out of the register figures.
+``clk`` (7.5 ns) and ``hclk`` (20 ns) are asynchronous to each other, and both run at 40 ns in the shift mode. The insertion delays below are nominal, without OCV derates, and come from the final database with sign-off's extracted parasitics (the specification, "Clock tree", and ``make check-clock-tree`` on run 013). The ``func`` and ``shift`` modes give the same figures. The SRAM clock pins are placed 0.75 ns early on purpose and are left out of the register figures. The figures count from an ideal edge at sign-off's ``sg13g2_buf_4`` driver on the clock port, so they include that driver's delay into the port's net: about 0.12 ns for ``clk`` and 0.04 ns for ``hclk`` at the slow corner, 0.06 and 0.02 ns at the typical one and 0.03 and 0.01 ns at the fast one (arrival at the first clock buffers with and without the driver, on run 013's final database with the typical-corner SPEF of the later final stage). The chip's own driver takes its place, and the Liberty views leave it out.
 
 .. list-table::
    :header-rows: 1

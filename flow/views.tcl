@@ -1,5 +1,5 @@
-# Final timing and hand-off views for one mode and corner. Each corner has a session of its own,
-# because with several corners loaded the fast view takes the slow clock-to-output.
+# Final timing reports and the hand-off SDC for one mode and corner, with sign-off's constraints. Each
+# corner has a session of its own. The Liberty view is written by flow/timing_model.tcl.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 read_db [stage_path final.odb]
@@ -15,5 +15,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [stage_path reports/6_final_${mode}_$::env(CORNERS)_electrical.txt]
 
 set view [stage_path handoff/$::env(DESIGN_TOP)_${mode}_$::env(CORNERS)]
-write_timing_model -library_name $::env(DESIGN_TOP)_${mode}_$::env(CORNERS) -cell_name $::env(DESIGN_TOP) $view.lib
 write_sdc -no_timestamp $view.sdc
