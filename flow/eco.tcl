@@ -28,6 +28,17 @@ global_route -start_incremental
 # a buffer added here on an SRAM clock cost 33 ps of hold on its address pins at the fast corner.
 buffer_slow_clock_pins $::env(ECO_CLOCK_SLEW_LIMIT) [lindex $::env(CTS_BUFFERS) 0] clkbuf_eco 1
 
+# Nets that the repair changes lose their extracted parasitics. With no estimate behind them the
+# resizer times them with wire-load models (EST-0027), that is with almost no wire: in run 013 it
+# upsized a NAND2 that drives 77 fF and counted 0.33 ns of gain where sign-off found 0.18. Placement
+# estimates are set up for every net first, and the extracted values are then read over them again,
+# so that only the new clock buffers' nets and the nets that the repair changes are estimated.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [stage_path 5_3_route_$corner.spef]
+}
+report_corners 5_4_estimated
+
 # The margins cover the small change that routing the repaired nets again brings
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -108,8 +108,14 @@ export ANTENNA_MARGIN ?= 10
 export ANTENNA_ROUNDS ?= 3
 
 # ECO on the routed database
-export ECO_SETUP_MARGIN ?= 0.1
-export ECO_HOLD_MARGIN ?= 0.03
+# The nets that the repair changes are timed on placement estimates until they are routed again
+# (flow/eco.tcl), and routing them adds to that. On run 013's routed database the repair left its
+# setup paths at +0.256 ns by the estimate, which the final extraction read as +0.192, and hold at
+# +0.060 where it read +0.057. The margins leave about 0.1 ns of setup and 0.05 ns of hold after
+# that gap. With the old margins (0.1 and 0.03) and wire-load models on the changed nets, run 013
+# signed off at +0.012 and +0.0002.
+export ECO_SETUP_MARGIN ?= 0.25
+export ECO_HOLD_MARGIN ?= 0.06
 # At the slow corner with the routed wires, about 140 ps at the typical one
 export ECO_CLOCK_SLEW_LIMIT ?= 0.2
 
