@@ -1,16 +1,16 @@
 Integrating dds_line
 ====================
 
-``dds_line`` is one drive line's digital back end, hardened as a flat macro in IHP SG13G2, and the chip places four of them beside the sequencer. The hand-off views are the GDS (with the kit's cell and SRAM layouts merged in), the abstract LEF, Liberty views per mode at the slow, typical and fast corners, the netlist with and without supply pins, SPEF and the SDC of each mode and corner. Every figure below is from run 013, the signed-off build of commit d4098f1, unless another source is named. What the ports do cycle by cycle is stated in the interface specification ("Interface of dds_line"), and how the block works in the specification.
+``dds_line`` is one drive line's digital back end, hardened as a flat macro in IHP SG13G2, and the chip places four of them beside the sequencer. The hand-off views are the GDS (with the kit's cell and SRAM layouts merged in), the abstract LEF, Liberty views per mode at the slow, typical and fast corners, the netlist with and without supply pins, SPEF and the SDC of each mode and corner. Every figure below is from run 014, the release 1.0 build of commit 5377d7d, unless another source is named. What the ports do cycle by cycle is stated in the interface specification ("Interface of dds_line"), and how the block works in the specification.
 
 Outline and pins
 ----------------
 
-The die is 1572.96 x 1130.22 um (1,777,791 um2) with its origin at the south-west corner. The core runs from (7.68, 7.56) to (1565.28, 1122.66) um, which is 1557.60 x 1115.10 um (run 013's final DEF). The LEF carries only the die and not the core. It obstructs Metal1 to TopMetal1 over the whole width from y = 6.93 to 1123.29 um, which is the extent of the block's own shapes, and it does not obstruct TopMetal2.
+The die is 1572.96 x 1130.22 um (1,777,791 um2) with its origin at the south-west corner. The core runs from (7.68, 7.56) to (1565.28, 1122.66) um, which is 1557.60 x 1115.10 um (run 014's final DEF). The LEF carries only the die and not the core. It obstructs Metal1 to TopMetal1 over the whole width from y = 6.93 to 1123.29 um, which is the extent of the block's own shapes, and it does not obstruct TopMetal2.
 
 Every signal pin is a 0.8 x 0.2 um Metal3 rectangle on the die edge, centred on the 0.42 um Metal3 track grid. The west pins are nominally 2.52 um apart and the DAC pins 5.04 um, so a neighbouring pair can sit one track closer or further after rounding. Positions below are the pin centres along the edge, counted from the south-west corner (y on the west and east edges). The request pins take the upper part of the west edge, the clock, reset and test pins sit near its middle, the AHB pins below them, and the DAC pins are centred on the east edge. The fabric chain's scan pins sit with the AHB pins because chain 7 shifts on ``hclk``. The north and south edges carry no pins.
 
-The tables are generated from run 013's hand-off LEF by ``scripts/lef_pins.py`` (``python3 scripts/lef_pins.py build/flow/handoff/dds_line.lef doc/pins_table.rst``). The script fails when the LEF is missing, when a pin does not touch exactly one edge of the outline, or when it meets a statement that it does not parse.
+The tables are generated from run 014's hand-off LEF by ``scripts/lef_pins.py`` (``python3 scripts/lef_pins.py build/flow/handoff/dds_line.lef doc/pins_table.rst``). The script fails when the LEF is missing, when a pin does not touch exactly one edge of the outline, or when it meets a statement that it does not parse.
 
 .. include:: pins_table.rst
 
@@ -40,12 +40,12 @@ The chip feeds the block through its own TopMetal2 straps, which must cross the 
 
 The chip's grid has not been drawn yet, so this pitch is an assumption that the chip has to confirm. A coarser grid, or straps that miss some of the block's straps, raises the block's drop above the figure below, which holds for these positions only.
 
-At full load (the workload's load window) a line takes 85.92 mW at the typical corner, 23.03 mW of it in the SRAMs (run 013 sign-off). That is about 72 mA per line at 1.20 V, or 344 mW for the four lines.
+At full load (the workload's load window) a line takes 85.96 mW at the typical corner, 23.03 mW of it in the SRAMs (run 014 sign-off). That is about 72 mA per line at 1.20 V, or 344 mW for the four lines.
 
 Clocks and port timing
 ----------------------
 
-``clk`` (7.5 ns) and ``hclk`` (20 ns) are asynchronous to each other, and both run at 40 ns in the shift mode. The insertion delays below are nominal, without OCV derates, and come from the final database with sign-off's extracted parasitics (the specification, "Clock tree", and ``make check-clock-tree`` on run 013). The ``func`` and ``shift`` modes give the same figures. The SRAM clock pins are placed 0.75 ns early on purpose and are left out of the register figures. The figures count from an ideal edge at sign-off's ``sg13g2_buf_4`` driver on the clock port, so they include that driver's delay into the port's net: about 0.12 ns for ``clk`` and 0.04 ns for ``hclk`` at the slow corner, 0.06 and 0.02 ns at the typical one and 0.03 and 0.01 ns at the fast one (arrival at the first clock buffers with and without the driver, on run 013's final database with the typical-corner SPEF of the later final stage). The chip's own driver takes its place, and the Liberty views leave it out.
+``clk`` (7.5 ns) and ``hclk`` (20 ns) are asynchronous to each other, and both run at 40 ns in the shift mode. The insertion delays below are nominal, without OCV derates, and come from the final database with sign-off's extracted parasitics (the specification, "Clock tree", and ``make check-clock-tree`` on run 014). The ``func`` and ``shift`` modes give the same figures. The SRAM clock pins are placed 0.75 ns early on purpose and are left out of the register figures. The figures count from an ideal edge at sign-off's ``sg13g2_buf_4`` driver on the clock port, so they include that driver's delay into the port's net: about 0.12 ns for ``clk`` and 0.04 ns for ``hclk`` at the slow corner, 0.06 and 0.02 ns at the typical one and 0.03 and 0.01 ns at the fast one (arrival at the first clock buffers with and without the driver, on run 013's final database with the typical-corner SPEF of the later final stage). The chip's own driver takes its place, and the Liberty views leave it out.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +57,8 @@ Clocks and port timing
      - ``hclk`` registers min / mean / max (ns)
      - ``hclk`` skew (ns)
    * - slow (1.08 V, 125 C)
-     - 2.706 / 2.894 / 3.188
-     - 0.482
+     - 2.705 / 2.893 / 3.188
+     - 0.483
      - 2.170 to 2.484
      - 0.805 / 0.879 / 0.934
      - 0.129
@@ -75,7 +75,7 @@ Clocks and port timing
      - 0.332 / 0.358 / 0.378
      - 0.045
 
-The port budgets of the interface specification ("Ports") count from the mean clock arrival at the block's registers, not from the clock pin. For example, at the slow corner a ``clk`` edge reaches the block's registers on average 2.894 ns after it reaches the ``clk`` pin. A request input may change from that mean arrival until 3.0 ns after it and must then hold until the next edge's mean arrival. The minimum budget of every port is 0 ns, so no input may change before the mean arrival. The chip's tree must therefore deliver the sequencer's and the DAC's clocks aligned with the mean arrival at every corner. The four lines have the same insertion delay because they are the same macro.
+The port budgets of the interface specification ("Ports") count from the mean clock arrival at the block's registers, not from the clock pin. For example, at the slow corner a ``clk`` edge reaches the block's registers on average 2.893 ns after it reaches the ``clk`` pin. A request input may change from that mean arrival until 3.0 ns after it and must then hold until the next edge's mean arrival. The minimum budget of every port is 0 ns, so no input may change before the mean arrival. The chip's tree must therefore deliver the sequencer's and the DAC's clocks aligned with the mean arrival at every corner. The four lines have the same insertion delay because they are the same macro.
 
 Resets
 ------
@@ -87,7 +87,7 @@ Resets
 Scan
 ----
 
-In the shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz (40 ns), and each chain shifts one bit per rising edge of its clock from ``scan_in[c]`` to ``scan_out[c]``. No chain inverts its data. In the functional mode both controls are 0. The lengths below are the chains traced in the hand-off netlist by the scan shift simulation of run 013, in which 64 bits passed through every chain.
+In the shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz (40 ns), and each chain shifts one bit per rising edge of its clock from ``scan_in[c]`` to ``scan_out[c]``. No chain inverts its data. In the functional mode both controls are 0. The lengths below are the chains traced in the hand-off netlist by the scan shift simulation of run 014, in which 64 bits passed through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ The chains hold 5,161 flops, which is every flop of the block. The scan ports ar
 What the chip adds and checks
 -----------------------------
 
-Run 013's sign-off passed DRC with the kit's main rules, LVS, antennas and static IR drop. These items are left to the chip:
+Run 014's sign-off passed DRC with the kit's main rules, LVS, antennas and static IR drop. These items are left to the chip:
 
 .. list-table::
    :header-rows: 1
@@ -128,15 +128,15 @@ Run 013's sign-off passed DRC with the kit's main rules, LVS, antennas and stati
      - What the chip must do
    * - Metal and active fill, density rules
      - The block places filler cells but draws no fill, and the kit's density rules were not run.
-     - Fill the block's area with the chip and check density over the whole die. Fill adds coupling capacitance that the block's SPEF does not contain, and setup (+0.012 ns) and fast-corner hold (+0.0002 ns) have little margin, so the block must be timed again with parasitics extracted after fill.
+     - Fill the block's area with the chip and check density over the whole die. Fill adds coupling capacitance that the block's SPEF does not contain, and the block keeps +0.19 ns of setup and +0.057 ns of fast-corner hold, so it must be timed again with parasitics extracted after fill.
    * - IHP's extra DRC rules
-     - Left out of run 013's sign-off, as at a release above 10,000 cells. A separate DRC run with them passed 862 KLayout rules on run 012's GDS, which KLayout's LayoutDiff reads as identical to run 013's.
+     - Left out of run 014's sign-off, as at a release above 10,000 cells. A separate DRC run with them passed 862 KLayout rules on run 014's GDS, the release GDS.
      - Run them on the chip.
    * - SRAM macros
      - The four kit SRAMs are black boxes in the block's DRC and LVS. The GDS contains the kit's SRAM layouts.
      - Check the SRAMs as the kit prescribes. A chip DRC on the merged layout sees their insides for the first time.
    * - Static IR drop
-     - 0.118% on VDD and 0.134% on VSS at full load, fed at the 147 modelled crossings per net (run 013 sign-off).
+     - 0.118% on VDD and 0.134% on VSS at full load, fed at the 147 modelled crossings per net (run 014 sign-off).
      - The drops of the two levels add. The block uses about 0.13% of the specification's 2% per rail, so the chip's grid may use the remaining 1.87% on VSS and 1.88% on VDD, provided it feeds the block at the assumed crossings or denser.
    * - Clock balance
      - Insertion delays as in the table above.

@@ -168,7 +168,7 @@ A state-table row holds the offset in bits 23:0 and the frequency in bits 55:32.
 Size
 ----
 
-The plan's figure of about 32,000 placed cells was an estimate made before the RTL was written. Four slots are the fewest that sustain one 16-sample request every two cycles, because each pulse plays for eight cycles. With them the frozen RTL synthesizes to 45,303 cells, 36,812 of them logic cells without buffers and tie cells, and the routed block places 45,976 standard cells (run 013, sign-off's size and placement checks). That is the block's size, and the plan's estimate is replaced by it.
+The plan's figure of about 32,000 placed cells was an estimate made before the RTL was written. Four slots are the fewest that sustain one 16-sample request every two cycles, because each pulse plays for eight cycles. With them the frozen RTL synthesizes to 45,303 cells, 36,812 of them logic cells without buffers and tie cells, and the routed block places 46,080 standard cells (run 014, the release 1.0 run, sign-off's size and placement checks). That is the block's size, and the plan's estimate is replaced by it.
 
 By unit, synthesis with the hierarchy kept gives the following (``make size-by-unit``, the flow's synthesis steps without flattening and without the inferred clock gates, so the total is 2.8% above the flat netlist's). Each SRAM counts as one cell of its unit.
 
@@ -198,7 +198,7 @@ By unit, synthesis with the hierarchy kept gives the following (``make size-by-u
    * - total
      - 46,575
 
-On the routed database of run 013 the placed cells come from these sources (``scripts/cell_breakdown.py``, by instance name and cell type):
+On the routed database of run 014 the placed cells come from these sources (``scripts/cell_breakdown.py``, by instance name and cell type):
 
 .. list-table::
    :header-rows: 1
@@ -212,13 +212,13 @@ On the routed database of run 013 the placed cells come from these sources (``sc
    * - buffers and inverters from synthesis
      - 4,315
    * - placement and timing repair buffers
-     - 3,694
+     - 3,697
    * - clock tree (tree builder, balancing chains, SRAM and slew buffers)
      - 2,137
    * - tie cells (every flop has a reset pin, and constants)
      - 2,123
    * - hold buffers
-     - 695
+     - 796
    * - cloned registers and gates
      - 264
    * - port buffers
@@ -228,7 +228,7 @@ On the routed database of run 013 the placed cells come from these sources (``sc
    * - antenna diodes
      - 44
    * - total, fillers and SRAMs aside
-     - 45,976
+     - 46,080
 
 Floorplan
 ---------
@@ -279,7 +279,7 @@ The SRAM clocks are the one planned exception. The SRAM inputs need about 0.75 n
 
 The tree builder balances the gated branches against the free-running tree with chains of delay buffers whose length it takes from its own delay estimates. In run 011 this left 1.02 ns of register skew at the slow corner, against the design's 0.45 ns. The slot branches arrived 0.4 ns early (2.30 to 2.73 ns against 2.72 to 3.07 ns), because their deep subtrees start from gates at the middle of the core, and ten inferred gates that hang on deep leaves came 0.25 to 0.4 ns late (up to 3.31 ns). This was a fault of the tree, not the design. The flow now times the built tree and hangs every gate that is off by more than 60 ps again (``flow/clock_balance.tcl``), from the nearest free-running node that gives the wanted arrival with a whole number of buffers. Chains that start more than 50 um from their gate begin with a stronger buffer at the node, so that the wire to the gate loads the chain and not the tree. Three rounds of correction from the timed arrivals follow, adding or removing buffers next to the gate.
 
-With the fix the branch means lie within 45 ps of each other at the slow corner (2.875 to 2.920 ns) and the register skew is 0.48 ns, against 1.02 ns before (runs 012 and 013). Nested gates are not hung again, so one gate inside slot 3 still spreads that branch over 0.45 ns. The hand-off insertion delays, nominal and without OCV derates, on the final database with sign-off's extracted parasitics (func and shift are the same):
+With the fix the branch means lie within 45 ps of each other at the slow corner (2.875 to 2.920 ns) and the register skew is 0.48 ns, against 1.02 ns before (runs 012 to 014). Nested gates are not hung again, so one gate inside slot 3 still spreads that branch over 0.45 ns. The hand-off insertion delays, nominal and without OCV derates, on run 014's final database with sign-off's extracted parasitics (func and shift are the same):
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +290,8 @@ With the fix the branch means lie within 45 ps of each other at the slow corner 
      - SRAM clock pins (ns)
      - ``hclk`` registers min / mean / max (ns)
    * - slow (1.08 V, 125 C)
-     - 2.706 / 2.894 / 3.188
-     - 0.482
+     - 2.705 / 2.893 / 3.188
+     - 0.483
      - 2.170 to 2.484
      - 0.805 / 0.879 / 0.934
    * - typical (1.20 V, 25 C)

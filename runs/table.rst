@@ -144,3 +144,12 @@ router's count of markers. Sign-off's own figures are in the run's record.
      - 0
      - 0 (router and kit deck)
      - 719,929
+   * - 014
+     - frozen RTL (0513206), ECO on placement estimates with larger margins, release 1.0 (5377d7d), one ``make signoff`` from an empty build folder
+     - GDS, whole sign-off and hand-off views: SIGNOFF PASS
+     - +0.192 (sign-off)
+     - 0.0 (sign-off)
+     - +0.156 / +0.057 (sign-off)
+     - 0
+     - 0 (router and kit deck)
+     - 721,632
