@@ -316,4 +316,4 @@ Setup is checked at the slow corner (1.08 V, 125 C) with 5% OCV and hold at the 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0513206 ("Balance the sample-path stages"). From there on an RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``. At the freeze the testbench covered 100% of the RTL's lines and 99.76% of its branches (sign-off coverage check), and the routed outline of run 007, the first built from the frozen RTL, was 1572.96 x 1130.22 um for the die and 1557.60 x 1115.10 um for the core. The floorplan started at 51.9% utilization, and the routed block ends at 57.8% (sign-off's figure, with the clock tree, repair buffers and port buffers). Runs 008 to 011 kept that outline; run 011, the one signed off, ends at 57.8% as well.
+The RTL is frozen at commit 0513206 ("Balance the sample-path stages"). From there on an RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``. At the freeze the testbench covered 100% of the RTL's lines and 99.76% of its branches (sign-off coverage check), and the routed outline of run 007, the first built from the frozen RTL, was 1572.96 x 1130.22 um for the die and 1557.60 x 1115.10 um for the core. The floorplan started at 51.9% utilization, and the routed block ends at 57.8% (sign-off's figure, with the clock tree, repair buffers and port buffers). Runs 008 to 014 kept that outline; run 014, release 1.0, ends at 58.0%.
