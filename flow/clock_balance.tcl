@@ -238,7 +238,11 @@ proc balance_gated_branches {root master driver_master prefix step_ns tolerance_
       if {[[$other findITerm X] getNet] eq $old_net} { incr node_load($other) -1 }
     }
     incr node_load($node)
-    hang_gate $block $gate [[$node findITerm X] getNet] $stages $master $prefix [$node getLocation] $driver_master
+    # A spare gate drives no register in the functional mode, so its chain starts from a small buffer:
+    # the large one loaded the trunk nodes that it hung on and slowed every register behind them
+    set head $driver_master
+    if {[string match "spare_*_clock_gate" [$gate getName]]} { set head $::env(CLOCK_BALANCE_SPARE_DRIVER) }
+    hang_gate $block $gate [[$node findITerm X] getNet] $stages $master $prefix [$node getLocation] $head
     lappend plan [list $gate $wanted [expr {$distance > $::env(CLOCK_BALANCE_REACH)}]]
     puts [format "Clock balance: %s at %.3f ns wants %.3f, hung on %s (%.3f ns, %.0f um) through %d buffers" \
       [$gate getName] $gate_arrival $wanted [$node getName] $arrival $distance $stages]

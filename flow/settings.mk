@@ -101,6 +101,9 @@ export SRAM_CLOCK_ADVANCE ?= 0.75
 # Branch balancing after the tree: chain buffers, and a stronger one where a chain starts far from its gate
 export CLOCK_BALANCE_BUFFER ?= sg13g2_buf_2
 export CLOCK_BALANCE_DRIVER ?= sg13g2_buf_8
+# A spare gate's chain starts from the tree's own buffer: an 8x one, with 8 fF of input on a trunk
+# node, slowed the registers behind five such nodes by 0.12 ns and took 10 uW at idle
+export CLOCK_BALANCE_SPARE_DRIVER ?= sg13g2_buf_4
 export CLOCK_BALANCE_STEP ?= 0.1
 # A chain buffer adds about 0.11 ns at the slow corner, so the tolerance is half of that
 export CLOCK_BALANCE_TOLERANCE ?= 0.06

@@ -154,18 +154,24 @@ def check(block, args):
                         problems.append(f"{role}/{pin} comes from {name_of(origin)}, not {'/'.join(sorted(names))}")
         result(not problems, f"cluster {cluster} connections", "; ".join(problems[:4]) or "inputs tied, outputs free, flops chained")
 
-    # Reach: every other standard cell within reach of a cluster's outline
+    # Reach: every logic cell within reach of a cluster's outline. Cells of the clock network (each of
+    # whose outputs drives a clock net) are not logic: a metal-only fix reconnects logic, and the tree
+    # places its buffers at the sinks that they serve, an SRAM's clock pin among them.
     boxes = []
     for cluster, members in clusters.items():
         box = [min(inst.getBBox().xMin() for inst in members.values()), min(inst.getBBox().yMin() for inst in members.values()),
                max(inst.getBBox().xMax() for inst in members.values()), max(inst.getBBox().yMax() for inst in members.values())]
         boxes.append((cluster, box))
     reach = args.reach * block.getDbUnitsPerMicron()
-    worst, worst_cell, counted = 0.0, None, 0
+    worst, worst_cell, counted, clock_cells = 0.0, None, 0, 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getType() != "CORE" or inst.getName().startswith("spare_") \
                 or master.getName().startswith("sg13g2_fill"):
+            continue
+        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+        if outputs and all(net.getSigType() == "CLOCK" for net in outputs):
+            clock_cells += 1
             continue
         counted += 1
         box = inst.getBBox()
@@ -173,8 +179,11 @@ def check(block, args):
         nearest = min(max(outline[0] - x, 0, x - outline[2]) + max(outline[1] - y, 0, y - outline[3]) for _, outline in boxes)
         if nearest > worst:
             worst, worst_cell = nearest, inst.getName()
-    result(worst <= reach, "reach", f"{counted} cells, farthest {um(block, worst):.1f} um from a cluster ({worst_cell}), "
-           f"at most {args.reach} um")
+    if counted == 0:
+        result(False, "reach", "no logic cells found")
+    else:
+        result(worst <= reach, "reach", f"{counted} logic cells ({clock_cells} clock cells not counted), farthest {um(block, worst):.1f} um from a cluster ({worst_cell}), "
+               f"at most {args.reach} um")
 
     # Keep-outs: macro halos and the pin edges
     core = block.getCoreArea()

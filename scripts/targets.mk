@@ -170,13 +170,14 @@ selftest-spares:
 	@rm -rf $(SELFTEST_DIR)/spares && mkdir -p $(SELFTEST_DIR)/spares
 	openroad -python -no_splash -threads 1 tests/cases/spares_damage.py $(TARGETS_DB) $(SELFTEST_DIR)/spares \
 	  > $(SELFTEST_DIR)/spares/damage.log 2>&1
-	@for damage in resized output_used moved; do \
+	@for damage in resized output_used moved far; do \
 	  if $(SPARE_CHECK) --db $(SELFTEST_DIR)/spares/$$damage.odb > $(SELFTEST_DIR)/spares/$$damage.log 2>&1; then \
 	    echo "selftest: the $$damage database passed"; exit 1; fi; done
 	@grep -E '^FAIL cluster [a-z_0-9]+ cells: .*nand0 is sg13g2_nand2_2' $(SELFTEST_DIR)/spares/resized.log
 	@grep -E '^FAIL cluster [a-z_0-9]+ connections: .*inv0/Y drives ' $(SELFTEST_DIR)/spares/output_used.log
 	@grep -E '^FAIL keep-outs: .*in a macro halo' $(SELFTEST_DIR)/spares/moved.log
-	@echo "selftest: the three damaged databases failed"
+	@grep -E '^FAIL reach: [0-9]+ logic cells .* farthest [0-9.]+ um from a cluster \(_[0-9]+_\)' $(SELFTEST_DIR)/spares/far.log
+	@echo "selftest: the four damaged databases failed"
 
 # Every check runs, and the run fails if any of them fails
 check-targets:

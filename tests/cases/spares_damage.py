@@ -1,5 +1,5 @@
 # Copies of a database with spares, each damaged once: a spare resized, a spare output put to use,
-# and a cluster moved into a macro halo
+# a cluster moved into a macro halo, and a logic cell moved out of every cluster's reach
 import sys
 
 import odb
@@ -57,3 +57,22 @@ for inst in members:
                          inst_y - y + box.yMax() + 2 * block.getDbUnitsPerMicron())
 odb.write_db(db, f"{folder}/moved.odb")
 print(f"Moved cluster {cluster[len('spare_'):]} next to {table.getName()}")
+
+# A logic gate of the design moved to the point of the core, on a 10 um grid, farthest from every cluster
+db = load()
+block = db.getChip().getBlock()
+core = block.getCoreArea()
+boxes = []
+for inst in block.getInsts():
+    if inst.getName().startswith("spare_"):
+        boxes.append(inst.getBBox())
+step = 10 * block.getDbUnitsPerMicron()
+points = [(x, y) for x in range(core.xMin(), core.xMax(), step) for y in range(core.yMin(), core.yMax(), step)]
+far = max(points, key=lambda point: min(max(box.xMin() - point[0], 0, point[0] - box.xMax())
+                                        + max(box.yMin() - point[1], 0, point[1] - box.yMax()) for box in boxes))
+gate = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_nand2_1")
+        and not inst.getName().startswith("spare_")][0]
+gate.setPlacementStatus("PLACED")
+gate.setLocation(*far)
+odb.write_db(db, f"{folder}/far.odb")
+print(f"Moved {gate.getName()} to {far[0] / block.getDbUnitsPerMicron():.1f}, {far[1] / block.getDbUnitsPerMicron():.1f}")
