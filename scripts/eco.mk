@@ -48,7 +48,8 @@ eco-synth: $(ECO_BUILD)/synth.v
 
 # The change script on a copy of the release database. The stage stops before routing when the
 # script adds, removes, moves or resizes a cell.
-$(ECO_BUILD)/eco_changed.odb: $(RELEASE_BUILD)/final.odb $(ECO_DIR)/change.py flow/eco_metal.py flow/eco_metal_lib.py | eco-check-dir
+$(ECO_BUILD)/eco_changed.odb: $(RELEASE_BUILD)/final.odb $(ECO_DIR)/change.py flow/eco_metal.py flow/eco_metal_lib.py \
+  signoff/spares_shift.sdc | eco-check-dir
 	mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
 	cp $(RELEASE_BUILD)/final.odb $(ECO_BUILD)/release.odb
 	$(ECO_ENV) ECO_SCRIPT=$(ECO_DIR)/change.py $(OPENROAD_PYTHON) flow/eco_metal.py 2>&1 | tee $(ECO_LOGS)/eco_change.log

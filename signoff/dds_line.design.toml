@@ -6,13 +6,13 @@
 name = "func"
 sdc = ["constraints/func_clocks.sdc", "constraints/func_case.sdc", "constraints/electrical.sdc",
        "constraints/core_ports.sdc", "constraints/fabric_ports.sdc", "constraints/crossings.sdc",
-       "constraints/scan_ports.sdc", "signoff/spares_func.sdc"]
+       "constraints/scan_ports.sdc", "$spares_sdc/spares_func.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift_clocks.sdc", "constraints/shift_case.sdc", "constraints/electrical.sdc",
        "constraints/core_ports.sdc", "constraints/fabric_ports.sdc", "constraints/crossings.sdc",
-       "constraints/scan_ports.sdc", "signoff/spares_shift.sdc"]
+       "constraints/scan_ports.sdc", "$spares_sdc/spares_shift.sdc"]
 
 # Port budgets beyond the locked ones. rst_n is released on a clk edge common to all four
 # lines and timed like a request input. Scan ports get 40% of the period in each mode.

@@ -6,6 +6,8 @@ patience = 4
 # Power window, by the figures that the workload run prints. Sign-off's power and IR drop are those
 # of full load; `-D power_from=idle_start_ns -D power_to=idle_end_ns` gives the idle window.
 [vars]
+# Folder of the spare cells' sign-off constraints; an ECO's configuration names its own
+spares_sdc = "signoff"
 power_from = "load_start_ns"
 power_to = "load_end_ns"
 

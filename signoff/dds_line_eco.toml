@@ -11,6 +11,8 @@ patience = 4
 [vars]
 eco = "eco_drill_gates"
 eco_dir = "tests/cases/$eco"
+# The spare constraints that flow/eco_metal.py writes: the release's, less the spare flip-flops used
+spares_sdc = "build/eco/$eco/signoff"
 power_from = "load_start_ns"
 power_to = "load_end_ns"
 

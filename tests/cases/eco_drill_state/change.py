@@ -1,4 +1,5 @@
-# Bit 16 of LATE_COUNT as a read/write flag: a spare flip-flop and five spare gates
+# Bit 16 of LATE_COUNT as a read/write flag: a spare flip-flop, its region's spare clock gate opened,
+# and five spare gates
 clear = eco.register("u_config_regs.late_count_clear_reg")
 read_data = eco.register("u_config_regs.core_read_data[16]_reg")
 write_bit = eco.pin(eco.register("u_bus_bridge.core_write_data[16]_reg"), "Q").getNet()
@@ -23,38 +24,29 @@ if len(terms) != 2 or any(core_write.getName() in eco.cone(term) for term in ter
     eco.fail("the LATE_COUNT decode is not the inverted core_write and two terms without it")
 
 # Flag register on the core clock and reset, next to the configuration registers. Its region's spare
-# clock gate stays closed: opened, it would clock every spare flip-flop of the region through a branch
-# that the tree builder never balanced. The flag's clock pin moves to the nearest free-running leaf of
-# the clk tree that has room under the fanout limit of 8.
+# clock gate is opened by tying its enable high, so the flag keeps its place on the balanced spare
+# branch and on the scan chain, and the clock tree is left as it is. The region's other spare
+# flip-flops are then clocked too; their D inputs are tied, so they hold their reset value.
+def gate_of(flop):
+    driver = eco.source(eco.pin(flop, "CLK").getNet())[1]
+    if driver is None or driver.getInst().getMaster().getName() != "sg13g2_slgcp_1":
+        return None
+    return driver.getInst()
+
+
 def on_core_clock(flop):
-    gate = eco.source(eco.pin(flop, "CLK").getNet())[1]
-    if gate is None or gate.getInst().getMaster().getName() != "sg13g2_slgcp_1":
+    gate = gate_of(flop)
+    if gate is None:
         return False
-    root = eco.source(eco.pin(gate.getInst(), "CLK").getNet())[0]
+    root = eco.source(eco.pin(gate, "CLK").getNet())[0]
     return any(bterm.getName() == "clk" for bterm in root.getBTerms())
 
 
 reset = eco.source(eco.pin(clear, "RESET_B").getNet())[0].getName()
 flag = eco.spare("sg13g2_sdfrbpq_1", near=clear, where=lambda flop: on_core_clock(flop)
                  and eco.source(eco.pin(flop, "RESET_B").getNet())[0].getName() == reset)
-
-leaves = {}
-for inst in block.getInsts():
-    if not inst.getMaster().getName().startswith("sg13g2_sdf") or eco.is_spare(inst):
-        continue
-    net = eco.pin(inst, "CLK").getNet()
-    if net is None or net.getName() in leaves:
-        continue
-    root, driver = eco.source(net)
-    if driver is None and any(bterm.getName() == "clk" for bterm in root.getBTerms()) \
-            and len(eco.loads(net)) < 8 and eco.driver(net) is not None:
-        leaves[net.getName()] = net
-if not leaves:
-    eco.fail("no free-running clk leaf has room for another sink")
-leaf = min(leaves.values(), key=lambda net: eco.distance(eco.driver(net), flag))
-print(f"eco: clock leaf {leaf.getName()}, {len(eco.loads(leaf))} sinks, "
-      f"{eco.microns(eco.distance(eco.driver(leaf), flag)):.1f} um from its driver")
-eco.connect(eco.pin(flag, "CLK"), leaf)
+region_gate = gate_of(flag)
+eco.connect(eco.pin(region_gate, "GATE"), eco.tie(near=region_gate, level=1))
 
 # Its output may already carry the scan chain. The net takes the register's RTL name, by which the
 # equivalence checks can match it.
