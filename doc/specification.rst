@@ -399,6 +399,8 @@ A changed net that the release had routed up to Metal5 therefore loses those upp
 
 Spare cells are found by query: an instance whose name starts with ``spare_``, of the wanted master, whose outputs drive nothing but spares and scan inputs, and nearest to the cell that it will drive. The release's router has run Metal2 of other nets over many unconnected spare outputs, and those wires are held, so a spare is skipped when less than 0.5 um of its output pin is free of other nets' Metal2 and its spacing. A spare input is tied to its cluster's ``sg13g2_tielo`` or ``sg13g2_tiehi`` until a change script moves it.
 
-A spare flip-flop sits behind its region's spare clock gate with ``GATE`` tied low, on the region's reset and on a scan chain. Tying that ``GATE`` high was tried for the state drill on the first routed database with spares (run 018) and is not used. It clocks every spare flip-flop of the region (twelve in the allocator's region), and on that database, whose spare branches had been hung on a tree measured while the spare gates loaded its root, sign-off found the clock at one of them 10.65 ns after the edge at the slow corner, with hold, removal and port-skew misses. The candidate's tree balances the spare branches, but the drill was not tried that way again. The flag's clock pin is moved instead to the nearest leaf of the free-running ``clk`` tree that has fewer than eight sinks, which changes the tree's sinks, so that drill's ``[frozen]`` table does not hold the clock tree. The flip-flop's output net is renamed to the register's RTL name, which keeps its scan connection and lets the equivalence checks match it by name.
+A spare flip-flop sits behind its region's spare clock gate with ``GATE`` tied low, on the region's reset and on a scan chain. A fix that puts one to use ties its region gate's ``GATE`` high, to the nearest ``sg13g2_tiehi`` net, which is a metal change. The flip-flop then keeps its place on the balanced spare branch and on its chain, and the clock tree keeps its sinks, so the ECO's ``[frozen]`` table holds the clock tree. The region's other spare flip-flops are clocked too, which costs their clock pins' power; their D inputs are tied low, so they hold their reset value. On the first routed database with spares (run 018), whose spare branches had been hung on a tree measured while the spare gates loaded its root, opening the gate put the clock at one of them 10.65 ns after the edge at the slow corner. Run 019's state drill therefore moved the flag's clock pin to a leaf of the free-running tree instead, and that failed hold by 0.017 ns in the shift mode at the fast corner, because the chain path from the spare flip-flop before the flag then crossed two branches. Since run 020 the spare branches are balanced, and the drill opens the gate. The flip-flop's output net is renamed to the register's RTL name, which keeps its scan connection and lets the equivalence checks match it by name.
+
+Sign-off's modes hold every spare flip-flop's ``Q`` at 0 in the functional mode (``signoff/spares_func.sdc``). An ECO's change stage (``flow/eco_metal.py``) writes the ECO's own copy of those constraints into its build folder without the spare flip-flops that the change uses, and ``signoff/dds_line_eco.toml`` reads that folder through the ``spares_sdc`` variable, so that a used spare is timed like any register.
 
 Each ECO is signed off under its own name by ``signoff/dds_line_eco.toml`` with ``-D eco=NAME``, which includes the locked limits and the design's own entries (``signoff/dds_line.design.toml``: modes with the spare flip-flops' constraints, ports, macros, crossings and allowances), and holds the release's power bound. The ECO's folder adds a ``[frozen]`` table against the database copy that the ECO started from, which holds the base layers, placement, clock tree, ports, pins, pin order, outline and the masks that the change leaves alone, and its own goals. ``make eco-record`` lists the masks that changed against the release GDS (``scripts/eco_layers.py``), the nets routed again, the spares used, and slack, skew and power from both sign-off reports.

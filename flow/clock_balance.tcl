@@ -277,6 +277,47 @@ proc balance_gated_branches {root master driver_master prefix step_ns tolerance_
   return $::clock_balance_count
 }
 
+# Registers that arrive far ahead of the other registers of their tree get buffers of their own in
+# front of their clock pins. The tree builder hangs a few registers on the upper nodes of its H-tree
+# (u_req_buffer.req_ready_reg on a fourth-level node, 0.13 ns ahead of every leaf in run 020), and the
+# middle of the range that the gated branches are balanced to then sits too early as well. Registers
+# more than one and a half steps ahead of the median get one buffer for each whole step.
+proc delay_early_registers {root master prefix step_ns} {
+  set block [ord::get_db_block]
+  update_arrivals
+  lassign [free_tree $root] nodes gates registers
+  if {[llength $registers] < 2} { return 0 }
+  set arrivals [lsort -real [lmap pin $registers { clock_pin_arrival $pin }]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set added 0
+  foreach pin $registers {
+    set arrival [clock_pin_arrival $pin]
+    if {$arrival < 0 || $median - $arrival <= 1.5 * $step_ns} continue
+    set count [expr {int(($median - $arrival) / $step_ns)}]
+    lassign [split $pin /] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set clock_input [$inst findITerm $pin_name]
+    set net [$clock_input getNet]
+    $clock_input disconnect
+    for {set index 0} {$index < $count} {incr index} {
+      set name "${prefix}_$::clock_balance_count"
+      incr ::clock_balance_count
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "${name}_clk"]
+      $net setSigType CLOCK
+      [$buffer findITerm X] connect $net
+    }
+    $clock_input connect $net
+    incr added $count
+    puts [format "Clock balance: %s at %.3f ns, %.3f ahead of the median of %s, through %d buffers" $pin $arrival \
+      [expr {$median - $arrival}] [$root getName] $count]
+  }
+  return $added
+}
+
 # Gates hung again on the arrivals of the routed tree, with its extracted parasitics read. Buffers
 # are added at the gate or taken out there, never below the chain's first buffer at the node.
 proc correct_gated_branches {root master prefix step_ns tolerance_ns {gate_pattern *}} {

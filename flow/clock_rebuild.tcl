@@ -1,18 +1,24 @@
 # Small gated branches built again as two levels of buffers
 
-# Groups of at most size pins, by halving along the wider side
-proc split_pins {points size} {
-  if {[llength $points] <= $size} {
-    return [list $points]
-  }
+# Groups of at most size pins, and with a span of at most span (half perimeter, database units) when it
+# is given, by halving along the wider side
+proc split_pins {points size {span 0}} {
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $size && ($span <= 0 || [llength $points] == 1 || $width + $height <= $span)} {
+    return [list $points]
+  }
+  set wide [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $wide $points]
-  set groups [expr {([llength $points] + $size - 1) / $size}]
-  set half [expr {$size * (($groups + 1) / 2)}]
-  return [concat [split_pins [lrange $sorted 0 $half-1] $size] [split_pins [lrange $sorted $half end] $size]]
+  if {[llength $points] <= $size} {
+    set half [expr {([llength $points] + 1) / 2}]
+  } else {
+    set groups [expr {([llength $points] + $size - 1) / $size}]
+    set half [expr {$size * (($groups + 1) / 2)}]
+  }
+  return [concat [split_pins [lrange $sorted 0 $half-1] $size $span] [split_pins [lrange $sorted $half end] $size $span]]
 }
 
 proc centre {points} {
@@ -85,7 +91,9 @@ proc rebuild_gated_branches {gate_pattern limit driver_master leaf_master prefix
 
     set driver_net [add_clock_buffer $block $driver_master "${prefix}_${count}" [$gate getLocation] $root]
     incr count
-    set groups [split_pins $pins 8]
+    # Each leaf serves at most eight pins, and with CLOCK_REBUILD_SPAN set, pins within that half
+    # perimeter, so that fewer far pins need a slew buffer of their own afterwards
+    set groups [split_pins $pins 8 [expr {round($::env(CLOCK_REBUILD_SPAN) * [$block getDbUnitsPerMicron])}]]
     if {[llength $groups] == 1} {
       foreach point $pins { [lindex $point 0] connect $driver_net }
       continue

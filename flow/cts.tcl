@@ -98,8 +98,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
-# Slow clock pins get their buffers before the balance, which then times them
-buffer_slow_clock_pins $::env(CLOCK_SLEW_LIMIT) [lindex $::env(CTS_BUFFERS) 0] clkbuf_slew_tree
+# Slow clock pins get their buffers before the balance, which then times them. A buffer changes the
+# load of its net, so the pass is repeated until no pin is left over the limit.
+for {set round 0} {$round < 3} {incr round} {
+  set buffered [buffer_slow_clock_pins $::env(CLOCK_SLEW_LIMIT) [lindex $::env(CTS_BUFFERS) 0] clkbuf_slew_tree_$round]
+  detailed_placement
+  estimate_parasitics -placement
+  if {!$buffered} break
+}
+
+# Registers far ahead of their tree's median are delayed before the branches are balanced to it
+if {![info exists ::clock_balance_count]} { set ::clock_balance_count 0 }
+delay_early_registers [[$block findBTerm clk] getNet] $::env(CLOCK_BALANCE_BUFFER) clkbal $::env(CLOCK_BALANCE_STEP)
+foreach gate $slot_gates {
+  delay_early_registers [[$gate findITerm GCLK] getNet] $::env(CLOCK_BALANCE_BUFFER) clkbal $::env(CLOCK_BALANCE_STEP)
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -96,6 +96,8 @@ export CTS_CLUSTER_DIAMETER ?= 80
 export CTS_SINK_BUFFER ?= sg13g2_buf_4
 # Gated branches up to this many pins are built again as a driver and leaf buffers (flow/clock_rebuild.tcl)
 export CLOCK_REBUILD_LIMIT ?= 64
+# Half perimeter (um) within which a rebuilt gated branch's leaf keeps its pins; 0 splits by count alone
+export CLOCK_REBUILD_SPAN ?= 160
 export CTS_BUFFER_DISTANCE ?= 150
 export SRAM_CLOCK_ADVANCE ?= 0.75
 # Branch balancing after the tree: chain buffers, and a stronger one where a chain starts far from its gate
