@@ -163,7 +163,7 @@ $(BUILD)/5_3_route.odb: $(HASH)/5_3_route $(BUILD)/5_2_antenna.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_3_route.log
 
 # ECO: the last repair on the routed database, with its extracted parasitics
-ECO_SETTINGS := FLOW_SDC REPAIR_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CLOCK_SLEW_LIMIT CTS_BUFFERS \
+ECO_SETTINGS := FLOW_SDC REPAIR_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW_LIMIT CTS_BUFFERS \
   ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS TREE_CORNERS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP CLOCK_BALANCE_TOLERANCE
 $(HASH)/5_4_eco: $(HASH)/5_3_route FORCE
 	$(call stage_hash,flow/eco.tcl flow/clock_pins.tcl flow/clock_balance.tcl flow/route_rounds.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),$(ECO_SETTINGS),$(HASH)/5_3_route)

@@ -1,24 +1,52 @@
 # Small gated branches built again as two levels of buffers
 
-# Groups of at most size pins, and with a span of at most span (half perimeter, database units) when it
-# is given, by halving along the wider side
-proc split_pins {points size {span 0}} {
+# Groups of at most size pins, by halving along the wider side
+proc split_pins {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [wider_side $points] $points]
+  set groups [expr {([llength $points] + $size - 1) / $size}]
+  set half [expr {$size * (($groups + 1) / 2)}]
+  return [concat [split_pins [lrange $sorted 0 $half-1] $size] [split_pins [lrange $sorted $half end] $size]]
+}
+
+# Index of the wider side of the points' box: 1 for x, 2 for y
+proc wider_side {points} {
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $points] <= $size && ($span <= 0 || [llength $points] == 1 || $width + $height <= $span)} {
-    return [list $points]
+  return [expr {$width >= $height ? 1 : 2}]
+}
+
+proc half_perimeter {points} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# The widest group over span is halved again, while the groups stay within the driver's fanout limit
+proc split_wide_groups {groups span limit} {
+  while {[llength $groups] < $limit} {
+    set widest -1
+    set widest_span $span
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      if {[llength $group] < 2} continue
+      set group_span [half_perimeter $group]
+      if {$group_span > $widest_span} {
+        set widest $index
+        set widest_span $group_span
+      }
+    }
+    if {$widest < 0} break
+    set sorted [lsort -integer -index [wider_side [lindex $groups $widest]] [lindex $groups $widest]]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [lreplace $groups $widest $widest [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
   }
-  set wide [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $wide $points]
-  if {[llength $points] <= $size} {
-    set half [expr {([llength $points] + 1) / 2}]
-  } else {
-    set groups [expr {([llength $points] + $size - 1) / $size}]
-    set half [expr {$size * (($groups + 1) / 2)}]
-  }
-  return [concat [split_pins [lrange $sorted 0 $half-1] $size $span] [split_pins [lrange $sorted $half end] $size $span]]
+  return $groups
 }
 
 proc centre {points} {
@@ -91,9 +119,13 @@ proc rebuild_gated_branches {gate_pattern limit driver_master leaf_master prefix
 
     set driver_net [add_clock_buffer $block $driver_master "${prefix}_${count}" [$gate getLocation] $root]
     incr count
-    # Each leaf serves at most eight pins, and with CLOCK_REBUILD_SPAN set, pins within that half
-    # perimeter, so that fewer far pins need a slew buffer of their own afterwards
-    set groups [split_pins $pins 8 [expr {round($::env(CLOCK_REBUILD_SPAN) * [$block getDbUnitsPerMicron])}]]
+    # Each leaf serves at most eight pins. Groups wider than CLOCK_REBUILD_SPAN (half perimeter) are
+    # halved again while the driver keeps at most eight leaves, so that fewer far pins need a slew
+    # buffer of their own afterwards, a stage that the other pins of the branch lack.
+    set groups [split_pins $pins 8]
+    if {[llength $groups] > 1} {
+      set groups [split_wide_groups $groups [expr {round($::env(CLOCK_REBUILD_SPAN) * [$block getDbUnitsPerMicron])}] 8]
+    }
     if {[llength $groups] == 1} {
       foreach point $pins { [lindex $point 0] connect $driver_net }
       continue

@@ -58,8 +58,9 @@ report_corners 5_4_estimated
 # The electrical repair mends the nets where antenna diodes took a load past the fanout limit of 8.
 # It runs first, because after the timing repair has resized cells it stops on their nets' stale
 # global routes (RSZ-0074). The margins cover the small change that routing the repaired nets
-# again brings.
-repair_design
+# again brings; without them an SRAM data output's net (72.5 fF against 64) and an SRAM data
+# input's slew (0.599 ns against 0.595) came out just over sign-off's limits at the slow corner.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

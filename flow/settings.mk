@@ -138,6 +138,9 @@ export ANTENNA_ROUNDS ?= 3
 # signed off at +0.012 and +0.0002.
 export ECO_SETUP_MARGIN ?= 0.25
 export ECO_HOLD_MARGIN ?= 0.06
+# Percent of slew and capacitance kept free by the routed ECO's electrical repair
+export ECO_SLEW_MARGIN ?= 5
+export ECO_CAP_MARGIN ?= 10
 # At the slow corner with the routed wires, about 140 ps at the typical one
 export ECO_CLOCK_SLEW_LIMIT ?= 0.2
 
