@@ -198,3 +198,21 @@ router's count of markers. Sign-off's own figures are in the run's record.
      - 0
      - 0 (router and kit deck)
      - 722,536
+   * - 020
+     - frozen RTL with spare clusters, candidate with 4x spare chain heads (8ca4115), clean build
+     - GDS, whole sign-off: SIGNOFF OPEN (1.1 power goal); register skew missed
+     - +0.305 (sign-off)
+     - 0.0 (sign-off)
+     - +0.012 worst (sign-off)
+     - 0
+     - 0 (router and kit deck)
+     - 722,510
+   * - 021
+     - frozen RTL with spare clusters, tree trials (t1 to t3) and the state drill's open gate
+     - tree stage (t1, t2), GDS with the whole sign-off on t3 (a73a2b7): electrical failed
+     - +0.241 (sign-off, t3)
+     - 0.0 (sign-off, t3)
+     - +0.050 worst (sign-off, t3)
+     - 0
+     - 0 (router and kit deck)
+     - 724,940 (t3)
