@@ -64,6 +64,51 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# repair_design leaves a pin whose slew is over its limit only through the wire's own degradation,
+# as an SRAM data input 236 um from its sg13g2_buf_1 driver was (0.599 ns against 0.595, run 021).
+# The driver of each slew violator left is taken up one drive strength, up to three times.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+for {set round 0} {$round < 3} {incr round} {
+  set upsized 0
+  foreach name [slew_violators] {
+    # The report prints instance names without the escapes that the timer's lookup needs
+    set slash [string last / $name]
+    set pin [sta::find_pin "[string map {[ \[ ] \]} [string range $name 0 $slash-1]][string range $name $slash end]"]
+    if {$pin eq "NULL"} {
+      puts "ECO: slew violator $name not found"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(\d+)$} $master -> base strength]} continue
+    set bigger ""
+    foreach size {2 4 8 16} {
+      if {$size > $strength && [[ord::get_db] findMaster ${base}_$size] ne "NULL"} { set bigger ${base}_$size; break }
+    }
+    if {$bigger eq ""} continue
+    replace_cell [$inst getName] $bigger
+    puts "ECO: [$inst getName] $master -> $bigger for the slew at $name"
+    incr upsized
+  }
+  if {!$upsized} break
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [stage_path 5_3_route_$corner.spef]
+  }
+}
+
 # Only new and resized cells may move. The others are locked while the legalizer runs.
 set changed {}
 set locked {}
