@@ -320,6 +320,8 @@ With the timed balance the branch means lay within 45 ps of each other at the sl
      - 0.929 to 1.153
      - 0.323 / 0.350 / 0.361
 
+Release 1.2's spare cells brought the skew back up, to 0.505 ns at the slow corner in run 020 (0.600 ns in the shift mode, where the spare flip-flops are clocked). Run 021 traced it to three things. The tree builder hangs a few registers on upper nodes of its H-tree, and ``u_req_buffer.req_ready_reg`` arrived 0.11 ns ahead of every free-running leaf, which also pulled the middle that the gated branches are balanced to early. Registers that got a slow-pin buffer of their own after the balance arrived 0.17 ns after their neighbours. And a few registers in each slot branch came 0.2 ns ahead of the slot's median. Since release 1.2 the tree stage therefore gives every register more than 0.15 ns ahead of its tree's median (the free-running tree and each slot branch) one buffer for each whole 0.1 ns step in front of its clock pin, before the balance; repeats the slow-pin buffering until no pin is over the limit, also before the balance; and halves the widest leaf group of a rebuilt gated branch while it spans more than 160 um (``CLOCK_REBUILD_SPAN``) and its driver has fewer than eight leaves. On run 021's trial build the register skew fell to 0.336 / 0.222 / 0.162 ns, the same in both modes.
+
 ``make check-clock-tree`` gives the insertion delay and skew of every branch in each mode and at each corner, on the final database with sign-off's extracted parasitics, and fails when it cannot read a corner, a mode or a branch. These insertion delays are a hand-off figure, since the chip's tree has to balance the four lines against the sequencer and the DAC.
 
 The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, which are the block's supply pins. Metal5 also crosses the SRAM supply pins on Metal4. TopMetal2 belongs to the chip. Signals route on Metal2 to Metal5.
