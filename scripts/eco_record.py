@@ -56,7 +56,8 @@ with open(os.path.join(args.eco_build, "logs", "eco_change.log")) as log:
     for line in log:
         if line.startswith("eco: spare ") and " skipped, " in line:
             skipped.append(line[len("eco: spare "):].strip())
-        elif line.startswith("eco: spare "):
+        elif re.match(r"eco: spare \S+ sg13g2_\S+ [0-9.]+ um from ", line):
+            # A spare taken: name, cell type and distance. Other lines that begin alike are not spares.
             spares.append(line[len("eco: spare "):].strip())
         elif re.match(r"eco: \S+/\S+: ", line) or line.startswith("eco: net "):
             moves.append(line[len("eco: "):].strip())
