@@ -28,21 +28,21 @@ eco_drill_gates,bench_latency_spread_cycles,0
 eco_drill_gates,bench_load_end_ns,130301
 eco_drill_gates,bench_load_start_ns,127046
 eco_drill_gates,bench_request_interval_cycles,2
-eco_drill_gates,cell_area_um2,722536
+eco_drill_gates,cell_area_um2,724379
 eco_drill_gates,core_area_um2,1.73688e+06
 eco_drill_gates,die_area_um2,1.77779e+06
 eco_drill_gates,excepted_endpoints,284
 eco_drill_gates,exceptions,10
-eco_drill_gates,hold_slack_ns,0.01751
+eco_drill_gates,hold_slack_ns,0.046068
 eco_drill_gates,latency_run_to_run_cycles,0
 eco_drill_gates,max_delays_ns,7.5
 eco_drill_gates,period_ns,7.5
-eco_drill_gates,power_mw,79.9044
-eco_drill_gates,power_release_1_2_mw,79.9044
-eco_drill_gates,setup_slack_ns,0.275572
+eco_drill_gates,power_mw,79.8667
+eco_drill_gates,power_release_1_2_mw,79.8667
+eco_drill_gates,setup_slack_ns,0.123418
 eco_drill_gates,synth_cells,45364
 eco_drill_gates,timed_endpoints,29200
-eco_drill_gates,wire_length_um,1.90093e+06
+eco_drill_gates,wire_length_um,1.89574e+06
 eco_drill_state,bench_idle_end_ns,124391
 eco_drill_state,bench_idle_start_ns,121541
 eco_drill_state,bench_latency_cycles,21
@@ -50,18 +50,18 @@ eco_drill_state,bench_latency_spread_cycles,0
 eco_drill_state,bench_load_end_ns,130301
 eco_drill_state,bench_load_start_ns,127046
 eco_drill_state,bench_request_interval_cycles,2
-eco_drill_state,cell_area_um2,722536
+eco_drill_state,cell_area_um2,724379
 eco_drill_state,core_area_um2,1.73688e+06
 eco_drill_state,die_area_um2,1.77779e+06
 eco_drill_state,excepted_endpoints,284
 eco_drill_state,exceptions,10
-eco_drill_state,hold_slack_ns,-0.016547
+eco_drill_state,hold_slack_ns,0.046116
 eco_drill_state,latency_run_to_run_cycles,0
 eco_drill_state,max_delays_ns,7.5
 eco_drill_state,period_ns,7.5
-eco_drill_state,power_mw,79.9118
-eco_drill_state,power_release_1_2_mw,79.9118
-eco_drill_state,setup_slack_ns,0.275578
+eco_drill_state,power_mw,80.0259
+eco_drill_state,power_release_1_2_mw,80.0259
+eco_drill_state,setup_slack_ns,0.123418
 eco_drill_state,synth_cells,45490
-eco_drill_state,timed_endpoints,29204
-eco_drill_state,wire_length_um,1.9013e+06
+eco_drill_state,timed_endpoints,29224
+eco_drill_state,wire_length_um,1.89631e+06
