@@ -233,27 +233,27 @@ Release 1.2 adds spare cells to the layout and a scripted path that turns a smal
      - A fault found by the new long runs (for example a clear of ``LATE_COUNT`` in the cycle of a late pulse that reads 0 where the interface specification says 1) would be fixed in the RTL and also sent through the metal-only path. The rebuilt base layers then hold the fix, the ECO patch no longer applies to the RTL, and the metal change is empty, so ``rtl`` and ``equiv`` prove nothing.
      - high
      - A real fault found before the 1.2 masks exist is an ordinary RTL fix, with its failing run as the reason and a run record. The two ECO trials stay deliberate drills. The new runs found no fault.
-     - ``make selftest-long-run`` (each new run fails on a planted fault in a copy of the RTL); run 019's long runs found no fault
+     - ``make selftest-long-run`` (each new run fails on a planted fault in a copy of the RTL); the long runs of runs 019 and 022 found no fault
    * - E2
      - A drill's sign-off includes the specification's limits, whose goals on the bench's figures (request interval, latency, spread, run to run) fail without the bench, and its record check fails without a row of its own.
      - high
      - Each drill changes behaviour that the twelve bench runs do not observe, so its sign-off runs the bench and gate simulation and leaves out only coverage and mutants. Each drill is recorded under its own name.
-     - each drill's sign-off run, with its verdict (run 019: both drills failed, for the causes it gives)
+     - each drill's sign-off run, with its verdict (run 019: both failed, for the causes it gives; run 022 on the release layout)
    * - E3
      - With about 46 clusters at the area floor, 92 spare flip-flops outside the chains fail the scan shift check, and a fix that uses one leaves a flip-flop outside scan. Clocked from the free-running tree they add about 0.45 mW at idle, against 0.33 mW of headroom under 6.9 mW. With the clock pin tied, a fix has to hang the flop on a leaf that already drives eight sinks.
      - high
      - The spare flip-flops are on the scan chains, with D tied and reset on their region's reset, and are clocked through a spare clock gate (``sg13g2_slgcp_1``) whose enable is tied low and whose test enable is ``test_mode``. One gate serves each region, which clocks 13 gate pins at idle instead of one for every cluster.
-     - ``check-scan-shift`` (run 019: 5,281 flip-flops through eight chains), ``check-idle-power`` (run 019: 6.944 mW, missed) and sign-off's idle window on the release run, not made yet
+     - ``check-scan-shift`` and ``check-idle-power`` on run 022 (6.785 mW; run 019's 6.944 mW had missed), and sign-off's idle-window power run on run 022's record build
    * - E4
      - A second goal on ``power_mw`` with a bound of 80.2 mW fails as the item ``power_mw``, which release 1.1's pending row already covers, so a build at 81 mW would end OPEN instead of FAIL.
      - medium
      - The 1.2 bound is a goal with a figure of its own (``power_release_1_2_mw``, valued ``power_mw``), and the 1.1 row keeps its key with the latest figure in its reason.
-     - the goals of run 019 (the 1.2 bound passed at 79.90 mW, the 1.1 goal stayed open)
+     - the goals of run 022 (the 1.2 bound passed at 79.87 mW, the 1.1 goal stayed open); run 019 before it
    * - E5
      - A record made from a build of commit X and then committed makes a new commit Y, which no recorded build used.
      - medium
      - The candidate X is built clean and recorded, and ``runs/signoff.csv`` alone is committed on top of it as the release commit Y, since no stage reads ``runs/``. The release run is made on Y.
-     - the record of run 019 (commit 0a68fbf); the release run's record check is not made yet
+     - run 022: the record build of 7f91b6a, the release commit e9aeb76 with ``runs/signoff.csv`` alone, and the release run's record check on it
 
 Checked and found sound
 -----------------------

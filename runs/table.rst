@@ -216,3 +216,12 @@ router's count of markers. Sign-off's own figures are in the run's record.
      - 0
      - 0 (router and kit deck)
      - 724,940 (t3)
+   * - 022
+     - frozen RTL with spare clusters, release 1.2: clean record build of 7f91b6a, release run of e9aeb76; two ECO drills
+     - GDS, whole sign-off: SIGNOFF OPEN (1.1 power goal), 28 passed; both drills passed every check run
+     - +0.123 (sign-off)
+     - 0.0 (sign-off)
+     - +0.164 / +0.046 (sign-off)
+     - 0
+     - 0 (router and kit deck)
+     - 724,379

@@ -6,11 +6,15 @@
 
 ## Status
 
-**Release 1.2** adds spare cells to the layout and a scripted metal-only ECO path, with the function, the RTL, the outline and the targets of release 1.1. It is not released. Its candidate, commit 48319b0, was built clean and recorded by run 019 (`runs/019-release-1-2-candidate.rst`), and commit 0a68fbf holds that record. Sign-off of that build ended `SIGNOFF OPEN` on release 1.1's power goal alone and passed the 1.2 bound (79.90 mW at full load, at most 80.2), but the candidate misses three of its own targets: idle power is 6.944 mW against 6.9, register skew is 0.548 / 0.341 / 0.212 ns against release 1.0's 0.48 / 0.30 / 0.21, and one clock slew buffer lies 183 um from the nearest spare cluster, against 150. The release run was therefore not made. Until a release, release 1.1 below is the signed-off state, and the figures in the table are run 017's unless the table names another run.
+**Release 1.2** is commit e9aeb76, built and judged by run 022 (`runs/022-release-1-2.rst`): one `make signoff THREADS=8` in a fresh clone of that commit with an empty build folder, in 107 minutes. Sign-off ended `SIGNOFF OPEN` with one open item, release 1.1's full-load power goal, which `signoff/pending` lists; the release 1.2 bound passed, and so did the record check and every other check (28). Every one of the project's own target checks passed, with the four long RTL runs, the clock tree by branch, idle power and the spare cells, and the hand-off views and the spare list were written. Its record (`runs/signoff.csv`) comes from `signoff run --record` on a clean build of the candidate, commit 7f91b6a, and e9aeb76 adds only that file, which no stage reads. IHP's extra DRC rules, which sign-off leaves out above 10,000 cells, passed 862 rules in a separate `signoff run --only drc` with `decks.extra_rules` set, on the record build's GDS, whose DEF and netlist are byte-identical to the release run's (the GDS files differ in their header bytes). Release 1.2 adds spare cells to the layout and a scripted metal-only ECO path, with the function, the RTL, the outline and the targets of release 1.1, and every figure below is run 022's unless the table names another run.
 
-The candidate has 60 clusters of spare cells, 16,948 um2 or 2.4% of release 1.1's cell area, placed after global placement within 150 um of the logic, with a cluster of its own in each unit's region (doc/specification.rst, "Spare cells"). The spare flip-flops are on the scan chains behind one spare clock gate for each region, whose enable is tied low. `make check-spares` holds the final database to these rules and writes the spare list that `make handoff` releases. Reaching the candidate took three builds, which `runs/018-spare-cells.rst` records: the tree stage could not time the spare branches, and sign-off found the spare flip-flops unconstrained until `signoff/spares_func.sdc` and `signoff/spares_shift.sdc` said how each mode clocks them. Against run 017 the candidate gives up 0.037 ns of fast-corner hold (+0.018 ns, in the shift mode, against +0.055) and gains 0.060 ns of setup (+0.276 ns). The two ECO drills on its database are in run 019.
+The block carries 60 clusters of spare cells, 1,153 cells and 16,948 um2, 2.4% of release 1.1's cell area (at least 1.5% asked), placed after global placement so that every logic cell lies within 150 um of one (123.4 um at most), with a cluster of its own in each unit's region (doc/specification.rst, "Spare cells"). Each cluster holds two scan flip-flops with reset, two NAND2, two NOR2, an XOR2, an XNOR2, two inverters, a 2:1 mux, an AOI21, an OAI21, a buffer and its own tie cells. The 120 spare flip-flops are on the scan chains behind one spare clock gate for each of the 13 regions, whose enable is tied low. `make check-spares` holds the final database to these rules and writes the spare list (`dds_line_spares.tsv`) that `make handoff` releases. Reaching the release took five builds with spares: runs 018 and 019 made the spare branches timeable and constrained, run 020 brought idle power back under 6.9 mW, and run 021 traced the register skew to an early register on an upper node of the tree and to slow-pin buffers added after the balance (doc/specification.rst, "Clock tree").
 
-**Release 1.1** is commit ee30cf2, built and judged by run 017: one `make signoff THREADS=8` in a fresh clone of that commit with an empty build folder, in 86 minutes. Sign-off ended `SIGNOFF OPEN` with one open item, the release's own full-load power goal, which `signoff/pending` lists. Every other sign-off check passed (29), and so did every one of the project's own target checks, with the long RTL runs across the timebase wrap, the clock tree by branch and idle power, and the hand-off views were written. IHP's extra DRC rules, which sign-off leaves out above 10,000 cells as at a release, passed 862 rules on the release GDS itself (the manifest's checksum) in a separate `signoff run --only drc` with `decks.extra_rules` set. The function, the RTL and the outline are those of release 1.0. `runs/017-release-1-1.rst` records the run, and every figure below is run 017's unless the table names another run. The record (`runs/signoff.csv`) was renewed by `signoff run --record` on a build of commit 5a2d29c, which differs from ee30cf2 only in the ECO's clock correction and in `signoff/pending`. Run 017's record check passed against it.
+Margin given up against release 1.1 (run 017), by sign-off: 0.093 ns of setup, +0.123 against +0.216 ns at the slow corner, on `u_timebase.allocator_count[2]` to `u_allocator.free_fresh[2]`, the timebase-to-allocator path that bound release 1.0 too; and 0.009 ns of hold, +0.046 against +0.055 ns at the fast corner, now on the scan input path from `u_phase_restore.stage_2[52]` to `u_allocator.grant[51]`. Register skew fell to 0.325 / 0.197 / 0.136 ns (func) and 0.341 / 0.197 / 0.136 ns (shift) at the slow, typical and fast corners, against 0.40 / 0.25 / 0.18 in release 1.1. Full-load power rose by 0.45 mW to 79.87 mW (1.2 bound 80.2), and idle standard-cell power is 6.785 mW by `make check-idle-power` (limit 6.9 mW, 12.01% of full load; sign-off's idle window read 6.71 mW outside the SRAMs).
+
+The metal-only ECO path is below ("Metal-only ECOs"). Both drills ran on this release's layout (run 022), each with its own sign-off and record: both passed every check that they ran (27 each), with the base layers, the clock tree and the layers from TopVia1 up as released, at the cost of the Metal1 to Metal5 masks. The gate drill left power as it was, and the state drill, whose open region gate clocks twelve spare flip-flops, added 0.16 mW (80.03 mW, under the 1.2 bound).
+
+**Release 1.1** is commit ee30cf2, built and judged by run 017: one `make signoff THREADS=8` in a fresh clone of that commit with an empty build folder, in 86 minutes. Sign-off ended `SIGNOFF OPEN` with one open item, the release's own full-load power goal, which `signoff/pending` lists. Every other sign-off check passed (29), and so did every one of the project's own target checks, with the long RTL runs across the timebase wrap, the clock tree by branch and idle power, and the hand-off views were written. IHP's extra DRC rules, which sign-off leaves out above 10,000 cells as at a release, passed 862 rules on the release GDS itself (the manifest's checksum) in a separate `signoff run --only drc` with `decks.extra_rules` set. The function, the RTL and the outline are those of release 1.0. `runs/017-release-1-1.rst` records the run. The record (`runs/signoff.csv`) was renewed by `signoff run --record` on a build of commit 5a2d29c, which differs from ee30cf2 only in the ECO's clock correction and in `signoff/pending`. Run 017's record check passed against it.
 
 Release 1.1 does not reach its full-load power target. A line takes 79.42 mW at full load against 85.96 mW in release 1.0 (-7.6%), where the target is 77.4 mW (-10%). Idle standard-cell power fell from 7.69 to 6.57 mW (limit 6.9 mW, 11.72% of full load) by the project's idle-power check, and sign-off's idle-window run read 6.58 mW in all. The whole gain is in the clock network, which fell from 16.90 to 10.50 mW: the tree is built from `sg13g2_buf_2` and `sg13g2_buf_4` instead of mostly `sg13g2_buf_8`, small gated branches are rebuilt with a third of the buffers, and the tree builder's dummy loads are gone (design review P1 to P5, `runs/015-power-split.rst` and `runs/016-clock-tree-trials.rst`). The SRAMs' 23.0 mW are one access per cycle in each of them, which the workload needs, and the registers' 28.2 mW come from pipeline stages that are clocked every cycle at full load.
 
@@ -20,41 +24,44 @@ Margin given up against release 1.0 (sign-off, slow corner for setup, fast for h
 
 What stays open:
 
-* Full-load power misses release 1.1's target of 77.4 mW (above), and `signoff/pending` lists it.
+* Full-load power misses release 1.1's target of 77.4 mW (above): 79.87 mW in release 1.2, whose own bound of 80.2 mW it meets. `signoff/pending` lists the 1.1 target, the one row that release 1.2 carries.
 * Power recovery by downsizing on positive slack was tried after the tree and in the routed ECO and is not in the flow. After the tree it bought about 0.1 mW, cost 0.15 ns of setup at global route and left SRAM input slews over their limit after routing. In the ECO, `repair_design` after the recovery stopped with RSZ-0074 on a resized driver's stale global route. It stopped the same way without the recovery, after the setup repair had resized cells, so the electrical repair now runs first; the recovery was not tried again in that order (`runs/016-clock-tree-trials.rst`, `runs/017-release-1-1.rst`).
 * Mutants: sign-off's mutant check leaves four survivors (doc/verification.rst). Three are argued unobservable by reasoning only; sign-off's proof left them undecided. The fourth, slot 1's `armed_valid` stuck at 1, shows only about 2^24 cycles after a slot's last start: the long run `slot_replay` fails on it, but the long runs are outside sign-off's bench and mutant checks, so sign-off still lists it.
 * The chip's power grid: the IR-drop figure assumes chip TopMetal2 straps of VDD and VSS every 150 um. The chip has to confirm that pitch; a coarser grid raises the drop.
 * Left out by sign-off, from its own notes: the kit's density rules (the flow places filler cells but draws no metal or active fill), the SRAMs' insides (the kit's black boxes in DRC and LVS), 4 of 16,735 equivalence points that rest on 20,000 random cycles rather than a proof, and glitch power (the activity comes from a run without cell delays).
-* The long runs `timebase_half` and `late_saturation` (since the 1.2 candidate) take requests across 2^23 and drive `LATE_COUNT` to 65535 and past it. They run on a copy of the bench with room for more requests and cycles, since the locked bench is sized for the sign-off runs, and the cycle of the clear beside a late pulse rests on the bench's fixed clock phases (doc/verification.rst).
-* Release 1.1's hand-off LEF carries gate and diffusion areas on its pins but no metal areas of the block's own wiring. From the 1.2 candidate on, `make handoff` adds the metal and cut areas of each port's net by layer. They count the whole net, so the `clk` pin reads over the kit's antenna ratio on paper ("Integrating dds_line", Outline and pins).
-* Release 1.2 is not released. Its candidate misses idle power by 0.044 mW, register skew at all three corners and the spare reach at one clock slew buffer (above, run 019). The skew rose in the functional mode too, and its cause was not traced. The drills found that the spare outputs under other nets' Metal2 cannot be reached without rerouting those nets, and that a changed net routed up to Metal5 costs the masks from Via3 up (run 019, doc/specification.rst "Metal-only ECOs").
+* The long runs `timebase_half` and `late_saturation` (since release 1.2) take requests across 2^23 and drive `LATE_COUNT` to 65535 and past it. They run on a copy of the bench with room for more requests and cycles, since the locked bench is sized for the sign-off runs, and the cycle of the clear beside a late pulse rests on the bench's fixed clock phases (doc/verification.rst).
+* Release 1.1's hand-off LEF carries gate and diffusion areas on its pins but no metal areas of the block's own wiring. From release 1.2 on, `make handoff` adds the metal and cut areas of each port's net by layer. They count the whole net, so the `clk` pin reads over the kit's antenna ratio on paper ("Integrating dds_line", Outline and pins).
+* Metal-only ECOs: a spare output under another net's Metal2 cannot be reached without rerouting that net, so the change scripts pass such spares over, and a changed net that the release had routed up to Metal5 costs the masks from Via3 up, since the ECO routes changed nets on Metal2 and Metal3 only (doc/specification.rst, "Metal-only ECOs"). Both drills cost Metal1 to Metal5 and Via1 to Via4. Sign-off's `nets_rerouted` counts one net more than the change stage lists for the state drill, whose change renames a net; the cause is not traced.
+* Opening a region's spare clock gate for a fix clocks all of that region's spare flip-flops, up to twelve, which costs a little clock power; their D inputs are tied low.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 7.5 ns | +0.216 ns | sign-off of run 017 |
-| Hold at the slow, typical and fast corners | 0 ns | +0.055 ns worst (fast); +0.097 typical, +0.156 slow | sign-off of run 017 |
-| Register clock-pin slew, typical corner | 150 ps | 115 ps | sign-off of run 017 |
-| Register clock skew, slow / typical / fast | no worse than release 1.0's 0.48 / 0.30 / 0.21 ns | 0.40 / 0.25 / 0.18 ns | `make check-clock-tree` on run 017 |
-| Sustained request rate (16-sample pulses) | 1 per 2 cycles | 2.00 cycles | bench `+test=workload`, sign-off of run 017 |
-| Immediate latency | at most 21, identical | 21 in every run, spread 0 | bench, sign-off of run 017 |
-| Power at full load, typical corner (release 1.1) | 77.4 mW | 79.42 mW, missed (85.96 in release 1.0); 23.02 of it in the SRAMs, 10.50 in the clock network | sign-off of run 017 |
-| Idle standard-cell power (release 1.1) | 6.9 mW | 6.57 mW (7.69 in release 1.0) | `make check-targets` on run 017 |
-| Idle standard-cell power over full load | 15% | 11.72% (6.57 of 56.05 mW) | `make check-targets` on run 017 |
+| Core clock, setup at the slow corner with 5% OCV | 7.5 ns | +0.123 ns (+0.216 in release 1.1) | sign-off of run 022 |
+| Hold at the slow, typical and fast corners | 0 ns | +0.046 ns worst (fast); +0.100 typical, +0.164 slow | sign-off of run 022 |
+| Register clock-pin slew, typical corner | 150 ps | 112 ps | sign-off of run 022 |
+| Register clock skew, slow / typical / fast | no worse than release 1.0's 0.48 / 0.30 / 0.21 ns | 0.325 / 0.197 / 0.136 ns (func), 0.341 / 0.197 / 0.136 (shift) | `make check-clock-tree` on run 022's record build |
+| Sustained request rate (16-sample pulses) | 1 per 2 cycles | 2.00 cycles | bench `+test=workload`, sign-off of run 022 |
+| Immediate latency | at most 21, identical | 21 in every run, spread 0 | bench, sign-off of run 022 |
+| Power at full load, typical corner (release 1.1) | 77.4 mW | 79.87 mW, missed (79.42 in release 1.1, 85.96 in release 1.0); 23.03 of it in the SRAMs, 10.76 in the clock network | sign-off of run 022 |
+| Power at full load, typical corner (release 1.2) | 80.2 mW | 79.87 mW | sign-off of run 022 |
+| Spare cells: area, reach, a cluster in each region | at least 10,518 um2, 150 um | 16,948 um2 in 60 clusters, 123.4 um at most, every region | `make check-spares` on run 022 |
+| Idle standard-cell power | 6.9 mW | 6.785 mW (6.57 in release 1.1, 7.69 in release 1.0); sign-off's idle window 6.710 mW | `make check-idle-power` and sign-off's idle window on run 022's record build |
+| Idle standard-cell power over full load | 15% | 12.01% (6.785 of 56.492 mW) | `make check-idle-power` on run 022's record build |
 | Sample-path stage spread, SRAM reads aside | 1.5 ns | 1.390 ns | `make check-targets` on run 017 |
 | Sinks per sample-path flop after cloning | 24 | 21 at worst | `make check-targets` on run 017 |
 | No control output unknown after reset (Icarus) | none | none in 601 samples | `make check-targets` on run 017 |
 | Scan shift through every chain | 8 chains | 8 chains, 5,161 flops | `make check-targets` on run 017 |
-| Static IR drop per rail, at full load | 2% | 0.098% VDD, 0.108% VSS, fed at 147 modelled TopMetal2 crossings a net | sign-off of run 017 |
-| Die area (frozen outline) | 1,778,000 um2 | 1,777,791 um2 | sign-off of run 017 |
-| DRC (kit deck, main rules), LVS, routing, antennas | clean | clean | sign-off of run 017 |
-| DRC, IHP's extra rules | clean | clean, 862 rules | `signoff run --only drc` with `decks.extra_rules` on run 017's GDS |
-| Testbench coverage, lines and branches | 90% | 100%, 99.76% | sign-off of run 017 |
-| Mutants caught, all and control | 85%, 70% | 90%, 95% | sign-off of run 017 |
-| Placed cells | about 32,000 planned (an estimate; the specification's "Size" gives the breakdown) | 45,182 placed, 36,812 logic cells | sign-off of run 017 |
+| Static IR drop per rail, at full load | 2% | 0.099% VDD, 0.104% VSS, fed at 147 modelled TopMetal2 crossings a net | sign-off of run 022 |
+| Die area (frozen outline) | 1,778,000 um2 | 1,777,791 um2 | sign-off of run 022 |
+| DRC (kit deck, main rules), LVS, routing, antennas | clean | clean | sign-off of run 022 |
+| DRC, IHP's extra rules | clean | clean, 862 rules | `signoff run --only drc` with `decks.extra_rules` on the GDS of run 022's record build |
+| Testbench coverage, lines and branches | 90% | 100%, 99.76% | sign-off of run 022 |
+| Mutants caught, all and control | 85%, 70% | 90%, 95% | sign-off of run 022 |
+| Placed cells | about 32,000 planned (an estimate; the specification's "Size" gives the breakdown) | 46,767 placed (1,153 spares), 36,812 logic cells | sign-off of run 022 |
 
-Outline (frozen): die 1572.96 x 1130.22 um, core 1557.60 x 1115.10 um, 51.9% at the floorplan and 56.8% routed in run 017. The IR-drop feed points model a chip TopMetal2 grid of VDD and VSS straps every 150 um (doc/specification.rst, "Clock, power and timing"); the chip's real grid has to confirm that pitch. Clock insertion delays by corner, for balancing the chip's tree, are in the specification's "Clock tree" section.
+Outline (frozen): die 1572.96 x 1130.22 um, core 1557.60 x 1115.10 um, 51.9% at the floorplan and 58.1% routed in run 022 (56.8% in run 017). The IR-drop feed points model a chip TopMetal2 grid of VDD and VSS straps every 150 um (doc/specification.rst, "Clock, power and timing"); the chip's real grid has to confirm that pitch. Clock insertion delays by corner, for balancing the chip's tree, are in the specification's "Clock tree" section.
 
 ## Using it
 
@@ -79,7 +86,7 @@ A metal-only ECO rewires cells that the release already places, spare cells incl
 | `signoff.toml` | its `[frozen]` table and its own goals, included by `signoff/dds_line_eco.toml` |
 | `test.sv` | its own RTL test, which passes on the patched copy and fails on the released RTL |
 
-A release's ECOs go in `eco/`. The two drills in `tests/cases/eco_drill_gates/` (five spare gates) and `tests/cases/eco_drill_state/` (a spare flip-flop and five gates) are deliberate changes that no release carries.
+A release's ECOs go in `eco/`. The two drills in `tests/cases/eco_drill_gates/` (five spare gates) and `tests/cases/eco_drill_state/` (a spare flip-flop, its region's spare clock gate opened, and five gates) are deliberate changes that no release carries. An ECO's sign-off reads its own copy of the spare constraints, which the change stage writes without the spare flip-flops that the change uses.
 
     make eco-test ECO_DIR=tests/cases/eco_drill_gates
     make eco-metal ECO_DIR=tests/cases/eco_drill_gates RELEASE_BUILD=build/flow
@@ -88,14 +95,14 @@ A release's ECOs go in `eco/`. The two drills in `tests/cases/eco_drill_gates/` 
 
 Every target of one ECO needs the same `RELEASE_BUILD` (by default `build/flow`, which `make` rebuilds from the frozen RTL when it is missing or stale). `eco-metal` writes `build/eco/NAME/` (or `ECO_BUILD`): the patched RTL and its netlist `synth.v`, `final.odb`, `final.def`, `handoff/` with the netlists and SPEF, `final_*.spef` and `final.gds`. It never writes into the release build. `eco-signoff` runs sign-off under the ECO's own name with every check but coverage and mutants, which judge the RTL's tests rather than the change, and records its figures in `runs/signoff.csv`. `eco-record` then writes `eco_record.txt` with the masks that changed, the nets routed again, the spares used and the sign-off figures against `build/signoff/dds_line/report.json` (`RELEASE_REPORT`). `make eco-metal-selftest` shows the change stage refusing a resized, an added and a moved cell (`tests/cases/eco_bad_*`), and `make eco-layers-selftest` shows the mask comparison finding one Metal4 rectangle added to the release GDS.
 
-Both drills were tried on run 018's database and then on the release 1.2 candidate's (run 019), each signed off with every check but coverage and mutants and recorded under its own name. Both failed on the candidate, and run 019 gives the causes.
+Both drills were tried on run 018's database, on the candidate of run 019, where both failed (run 019 gives the causes), and on release 1.2's layout (run 022), each signed off with every check but coverage and mutants and recorded under its own name.
 
-| Drill | Spares used | Nets routed again | Masks changed | Sign-off on the candidate (run 019) |
+| Drill | Spares used | Nets routed again | Masks changed | Sign-off on release 1.2 (run 022) |
 |---|---|---|---|---|
-| `eco_drill_gates` | 5 gates | 14 | Metal1 to Metal5, Via1 to Via4 | FAIL: 27 checks passed; its goal of at most 13 nets routed again failed |
-| `eco_drill_state` | 1 flip-flop, 5 gates | 21 | Metal1 to Metal5, Via1 to Via4 | FAIL: 26 checks passed; hold -0.017 ns (shift, fast) and its goal on nets routed again failed |
+| `eco_drill_gates` | 5 gates | 13 | Metal1 to Metal5, Via1 to Via4 | PARTIAL (coverage, mutants left out): 27 checks passed; power +0.000 mW |
+| `eco_drill_state` | 1 flip-flop with its region's spare gate opened, 5 gates | 20 (19 by the change stage) | Metal1 to Metal5, Via1 to Via4 | PARTIAL (coverage, mutants left out): 27 checks passed; power +0.160 mW, 80.03 mW |
 
-Base layers, placement, ports, pins, pin order, outline and TopVia1 to TopMetal2 are unchanged in both drills (sign-off's `frozen`).
+Base layers, placement, the clock tree, ports, pins, pin order, outline and TopVia1 to TopMetal2 are unchanged in both drills on release 1.2 (sign-off's `frozen`); setup, hold and skew are the release's.
 
 ## Repository
 
