@@ -208,3 +208,6 @@ from this count on this database, before its sign-off run, so the goal records t
 bounding it in advance. The first record of the gate drill counted the change stage's line on the spare
 constraints as a sixth spare; ``scripts/eco_record.py`` was corrected (commit ed934ce) and both records
 were written again.
+
+``runs/routed.png`` is now the release run's routed layout, drawn by ``make picture-routed`` on its final
+database and GDS (its unit regions leave the spare cells out). Release 1.1's picture stays at commit ee30cf2.
