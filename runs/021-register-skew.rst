@@ -104,3 +104,11 @@ bench's figures had no figure, since the bench was left out of that partial run.
 
 ``make selftest-spares`` on base: the four damaged databases failed, the moved cell with ``FAIL reach:
 43934 logic cells (1510 clock cells not counted), farthest 260.9 um from a cluster (_38814_)``.
+
+A clean build of commit 80009b5 (``make handoff THREADS=8``) then gave register skew 0.311 ns at the tree
+stage, as t3, and its sign-off (``-j 6``, no record) failed ``electrical`` only on the SRAM data input
+``u_phase_restore.u_table.u_macro/A_DIN[45]``, 0.5987 ns against 0.5952 at the slow corner: the ECO's
+``repair_design`` with its new margins fixed the fanout and capacitance misses but not that slew, which the
+wire from an ``sg13g2_buf_1`` 236 um away makes. Commit 7f91b6a upsizes the driver of each slew violator
+left after the ECO's repairs; in a session on t3's routed database it took ``place9627`` to ``sg13g2_buf_2``
+and left no violator. Release 1.2 (run 022) is built from that commit.
