@@ -346,6 +346,12 @@ ci-check-selftest: $(BUILD)/3_2_scan.odb
 	@grep -E "\[WARNING STA-[0-9]+\].*not found" $(LOGS)/selftest_unmatched.log
 	@echo "selftest: the unmatched port was found"
 
+# Reset of the registers in front of the SRAMs, on the RTL
+.PHONY: check-memory-reset-rtl
+check-memory-reset-rtl:
+	@mkdir -p build/memory_reset
+	set -o pipefail; TARGETS_DIR=build/memory_reset bash scripts/memory_reset.sh rtl 2>&1 | tee build/memory_reset/rtl.log
+
 # The database that CI places, for signoff's early run
 print-placed-odb:
 	@echo $(BUILD)/3_2_scan.odb

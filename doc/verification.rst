@@ -107,3 +107,5 @@ Not simulated
 -------------
 
 Requests are taken with every timebase bit at 1 and at 0 only in the long runs, which are outside sign-off's bench and mutant checks, and across 2^23 only in ``timebase_half``. ``LATE_COUNT`` saturation and a clear in the cycle of a late pulse are reached only in ``late_saturation``, on the bench copy with raised limits (elsewhere the largest count in a run is 250). The cycle of that clear rests on the bench's fixed clock phases. If the bus bridge's latency changes by a cycle, either the read after the clear fails or the clear lands one cycle early and ``clear_drops_late_pulse`` is no longer found, and the case must be generated again with a new delay. Scan and ``test_mode`` are exercised only by the scan shift simulation of the netlist, not by this testbench. The race of an envelope write against a pulse that plays the same word is not tested, because the specification tells software to avoid it.
+
+The testbench has no cell or SRAM delays, and the kit's SRAM models flag a setup or hold violation without corrupting the array, so no simulation here can show a core reset that is asserted within an SRAM's setup and hold window. A structural check stands in for it. ``scripts/memory_reset.sh`` walks back from every input pin of every SRAM through the combinational logic to the registers, and fails on one with an asynchronous clear or set, and on an SRAM enable that ``u_reset_sync.memory_run`` does not reach. CI runs it on the RTL (``make check-memory-reset-rtl``) and ``make check-targets`` on the routed netlist. It fails on the RTL of release 1.2, where 28 registers with the core reset's clear drive the four SRAMs and no enable is gated, and its self-test (``make selftest-memory-reset``) fails it on ``tests/cases/memory_reset/bad_memory_reset.sv``. The check cannot see the race that the repair rests on, because the clear and ``memory_run`` both follow the reset's assertion, which static timing does not time (``doc/specification.rst``, Clocks, resets and modes).

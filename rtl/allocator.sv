@@ -10,6 +10,7 @@
 module allocator (
   input  logic clk,
   input  logic rst_n,
+  input  logic sram_rst_n,
   input  logic [23:0] time_now,
   input  logic immediate_valid,
   input  dds_pkg::request_t immediate_head,
@@ -272,8 +273,9 @@ module allocator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // grant_valid drives the state table's pins, so it clears on a clk edge
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       grant_valid <= 1'b0;
     end else begin
       grant_valid <= take;

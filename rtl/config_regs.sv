@@ -8,6 +8,7 @@
 module config_regs (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             sram_rst_n,
   input  logic                             core_request,
   input  logic                             core_write,
   input  logic [11:0]                      core_address,
@@ -95,11 +96,6 @@ module config_regs (
       core_done <= 1'b0;
       core_error <= 1'b0;
       core_read_data <= '0;
-      state_request <= 1'b0;
-      state_write <= 1'b0;
-      state_qubit <= '0;
-      state_field <= 1'b0;
-      state_write_data <= '0;
       envelope_request <= '0;
       envelope_write <= 1'b0;
       envelope_address <= '0;
@@ -114,13 +110,7 @@ module config_regs (
         envelope_write <= core_write;
         envelope_address <= core_address[10:2];
         envelope_write_data <= {core_write_data[27:16], core_write_data[11:0]};
-      end else if (start && state_select) begin
-        state_request <= 1'b1;
-        state_write <= core_write;
-        state_qubit <= core_address[7:3];
-        state_field <= core_address[2];
-        state_write_data <= core_write_data[23:0];
-      end else if (start) begin
+      end else if (start && !state_select) begin
         core_done <= 1'b1;
         core_error <= !(late_count_select || timebase_select || status_select);
         core_read_data <= register_read_data;
@@ -129,7 +119,6 @@ module config_regs (
 
       // State table
       if (state_request && state_done) begin
-        state_request <= 1'b0;
         core_done <= 1'b1;
         core_error <= 1'b0;
         core_read_data <= {8'b0, state_read_data};
@@ -144,6 +133,26 @@ module config_regs (
         core_error <= 1'b0;
         core_read_data <= {4'b0, envelope_read_data[23:12], 4'b0, envelope_read_data[11:0]};
       end
+    end
+  end
+
+  // State-table access
+  // These registers drive the table's pins, so they clear on a clk edge.
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
+      state_request <= 1'b0;
+      state_write <= 1'b0;
+      state_qubit <= '0;
+      state_field <= 1'b0;
+      state_write_data <= '0;
+    end else if (start && state_select) begin
+      state_request <= 1'b1;
+      state_write <= core_write;
+      state_qubit <= core_address[7:3];
+      state_field <= core_address[2];
+      state_write_data <= core_write_data[23:0];
+    end else if (state_request && state_done) begin
+      state_request <= 1'b0;
     end
   end
 

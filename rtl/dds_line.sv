@@ -45,6 +45,7 @@ module dds_line (
 
   // Core reset and timebase
   logic core_rst_n;
+  logic sram_rst_n;
   logic [23:0] time_request;
   logic [23:0] time_allocator;
   logic [23:0] time_registers;
@@ -55,7 +56,8 @@ module dds_line (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_rst_n)
+    .rst_n_out(core_rst_n),
+    .sram_rst_n(sram_rst_n)
   );
 
   timebase u_timebase (
@@ -88,6 +90,7 @@ module dds_line (
   req_buffer u_req_buffer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .sram_rst_n(sram_rst_n),
     .req_valid(req_valid),
     .req_data(req_data),
     .req_ready(req_ready),
@@ -105,6 +108,7 @@ module dds_line (
   allocator u_allocator (
     .clk(clk),
     .rst_n(core_rst_n),
+    .sram_rst_n(sram_rst_n),
     .time_now(time_allocator),
     .immediate_valid(immediate_valid),
     .immediate_head(immediate_head),
@@ -131,6 +135,7 @@ module dds_line (
   phase_restore u_phase_restore (
     .clk(clk),
     .rst_n(core_rst_n),
+    .sram_rst_n(sram_rst_n),
     .grant_valid(grant_valid),
     .grant(grant),
     .transfer_valid(transfer_valid),
@@ -208,6 +213,7 @@ module dds_line (
     envelope_bank u_envelope_bank (
       .clk(clk),
       .rst_n(core_rst_n),
+      .sram_rst_n(sram_rst_n),
       .parity(bank_parity[k]),
       .read_even(envelope_read[2 * k]),
       .word_even(envelope_word[2 * k]),
@@ -299,6 +305,7 @@ module dds_line (
   config_regs u_config_regs (
     .clk(clk),
     .rst_n(core_rst_n),
+    .sram_rst_n(sram_rst_n),
     .core_request(core_request),
     .core_write(core_write),
     .core_address(core_address),

@@ -6,6 +6,7 @@
 module envelope_bank (
   input  logic clk,
   input  logic rst_n,
+  input  logic sram_rst_n,
   input  logic parity,
   input  logic read_even,
   input  logic [7:0] word_even,
@@ -43,8 +44,9 @@ module envelope_bank (
   logic upper_half;
   logic [47:0] memory_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // These registers drive the SRAM's pins, so they clear on a clk edge
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
       memory_address <= '0;
@@ -58,8 +60,8 @@ module envelope_bank (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       write_data <= '0;
       upper_half <= 1'b0;
     end else if (bus_take) begin
@@ -70,7 +72,7 @@ module envelope_bank (
 
   sram_256x48 u_sram (
     .clk(clk),
-    .enable(memory_enable),
+    .enable(memory_enable && sram_rst_n),
     .write(memory_write),
     .address(memory_address),
     .write_data({write_data, write_data}),

@@ -11,6 +11,7 @@
 module phase_restore (
   input  logic clk,
   input  logic rst_n,
+  input  logic sram_rst_n,
   input  logic grant_valid,
   input  dds_pkg::grant_t grant,
   output logic [dds_pkg::NUM_SLOTS-1:0] transfer_valid,
@@ -42,8 +43,10 @@ module phase_restore (
   grant_t stage_4;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The valid bits and bus_held drive the table's pins, so they clear on a
+  // clk edge.
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
@@ -55,9 +58,13 @@ module phase_restore (
       valid_4 <= valid_3;
       valid_5 <= valid_4;
       valid_6 <= valid_5;
+    end
+  end
 
-      // The write-back slot, the write buffer and the forwarding below all
-      // rely on grants never being adjacent.
+  // The write-back slot, the write buffer and the forwarding below all rely
+  // on grants never being adjacent.
+  always_ff @(posedge clk) begin
+    if (sram_rst_n) begin
       assert (!(grant_valid && valid_2));
     end
   end
@@ -107,13 +114,19 @@ module phase_restore (
   assign qubit_in_flight = (valid_2 && stage_2.qubit == state_qubit) || (valid_3 && stage_3.qubit == state_qubit);
   assign bus_go = state_request && !bus_held && !port_busy && !qubit_in_flight;
 
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
+      bus_held <= 1'b0;
+    end else begin
+      bus_held <= bus_go || (bus_held && state_request);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_held <= 1'b0;
       bus_1 <= 1'b0;
       state_done <= 1'b0;
     end else begin
-      bus_held <= bus_go || (bus_held && state_request);
       bus_1 <= bus_go;
       state_done <= bus_1;
     end
@@ -138,7 +151,7 @@ module phase_restore (
   logic [63:0] table_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign table_enable = port_busy || bus_go;
+  assign table_enable = (port_busy || bus_go) && sram_rst_n;
   assign table_write = write_back || (bus_go && state_write);
 
   always_comb begin

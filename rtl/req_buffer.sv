@@ -11,6 +11,7 @@
 module req_buffer (
   input  logic clk,
   input  logic rst_n,
+  input  logic sram_rst_n,
   input  logic req_valid,
   input  logic [63:0] req_data,
   output logic req_ready,
@@ -196,12 +197,18 @@ module req_buffer (
   // written into the head even if it is taken there, and the count drops it.
   assign head_count_next = head_count - {2'd0, head_pop} + {2'd0, head_push && !bypass_taken};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       head_count <= '0;
-      head_filled <= 1'b0;
     end else begin
       head_count <= head_count_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_filled <= 1'b0;
+    end else begin
       head_filled <= head_count_next != '0;
     end
   end
@@ -234,8 +241,8 @@ module req_buffer (
 
   assign stage_write_index = stage_count - {2'd0, stage_pop};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       stage_count <= '0;
     end else begin
       stage_count <= stage_count - {2'd0, stage_pop} + {2'd0, stage_push};
@@ -265,7 +272,7 @@ module req_buffer (
 
   sram_256x64 u_queue (
     .clk(clk),
-    .enable(queue_read || queue_write),
+    .enable((queue_read || queue_write) && sram_rst_n),
     .write(queue_write),
     .address(queue_write ? write_pointer : read_pointer),
     .write_data(64'(stage_entry[0])),
@@ -273,8 +280,10 @@ module req_buffer (
     .read_data(queue_read_data)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The queue's pointers and counts drive its SRAM's pins, and so do the
+  // head and staging counts above, so they clear on a clk edge.
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       queue_count <= '0;

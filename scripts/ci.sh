@@ -31,6 +31,13 @@ flow_pid=$!
 python3 -m pytest -q tests >"$out/model.log" 2>&1
 record model $?
 
+# Reset of the registers in front of the SRAMs, and the check's own bad case
+make check-memory-reset-rtl >"$out/memory_reset.log" 2>&1
+record memory_reset $?
+
+make selftest-memory-reset TARGETS_DIR=build/ci/targets >"$out/memory_reset_selftest.log" 2>&1
+record memory_reset_selftest $?
+
 # Function checks of sign-off
 signoff run signoff/dds_line.toml -j 6 --only lock,design,bench,coverage,mutants --out "$out/function" >"$out/function.log" 2>&1
 record function $?

@@ -30,7 +30,7 @@ TARGETS_OPENROAD := openroad -no_init -no_splash -threads $(TARGETS_THREADS) -ex
 TARGETS_KIT_ENV := TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" TARGETS_PDK=$(TARGETS_PDK)
 
 TARGET_CHECKS := check-idle-power check-stage-spread check-sample-fanout check-reset-x check-scan-shift check-clock-tree \
-  check-long-run check-spares
+  check-long-run check-spares check-memory-reset
 TARGET_SELFTESTS := $(patsubst check-%,selftest-%,$(TARGET_CHECKS))
 .PHONY: check-targets selftest-targets $(TARGET_CHECKS) $(TARGET_SELFTESTS)
 
@@ -68,6 +68,12 @@ check-reset-x:
 	@mkdir -p $(TARGETS_DIR)
 	set -o pipefail; TARGETS_DIR=$(TARGETS_DIR) $(TARGETS_KIT_ENV) \
 	  bash scripts/reset_xcheck.sh $(TARGETS_NETLIST) 2>&1 | tee $(TARGETS_DIR)/reset_x.log
+
+# No asynchronously cleared register may drive an SRAM pin
+check-memory-reset:
+	@mkdir -p $(TARGETS_DIR)
+	set -o pipefail; TARGETS_DIR=$(TARGETS_DIR) bash scripts/memory_reset.sh $(TARGETS_NETLIST) 2>&1 | \
+	  tee $(TARGETS_DIR)/memory_reset.log
 
 check-scan-shift:
 	@mkdir -p $(TARGETS_DIR)
@@ -244,6 +250,15 @@ selftest-sample-fanout:
 	@grep -E '^FAIL sample fanout: 1 flip-flops drive more than $(SAMPLE_FANOUT_LIMIT) sinks, worst 31 ' $(SELFTEST_DIR)/fanout_wide_tree.log
 	@if [ "$$(cat $(SELFTEST_DIR)/fanout_narrow_tree.status)" != 0 ]; then echo "selftest: 23 sinks failed"; exit 1; fi
 	@grep '^PASS sample fanout: worst 23 sinks' $(SELFTEST_DIR)/fanout_narrow_tree.log
+
+selftest-memory-reset:
+	@mkdir -p $(SELFTEST_DIR)
+	@if MEMORY_RESET_TOP=bad_memory_reset MEMORY_RESET_MACROS=2 MEMORY_RESET_ENABLE='^memory_run$$' \
+	  TARGETS_DIR=$(SELFTEST_DIR) bash scripts/memory_reset.sh tests/cases/memory_reset/bad_memory_reset.sv \
+	  > $(SELFTEST_DIR)/memory_reset.log 2>&1; then echo "selftest: the bad SRAM pins were not found"; exit 1; fi
+	@grep -A1 '^FAIL memory reset u_first: .* 1 cleared asynchronously' $(SELFTEST_DIR)/memory_reset.log | grep '^  enable_cleared '
+	@grep '^FAIL memory reset u_second: .* enable not behind' $(SELFTEST_DIR)/memory_reset.log
+	@grep '^FAIL memory reset: 2 faults' $(SELFTEST_DIR)/memory_reset.log
 
 selftest-reset-x:
 	@mkdir -p $(SELFTEST_DIR)
