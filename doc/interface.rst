@@ -122,9 +122,9 @@ Stamps and times are compared as 24-bit two's-complement differences from the pr
 Requests
 --------
 
-A request is transferred in a cycle in which ``req_valid`` and ``req_ready`` are both high. That cycle is the handshake cycle. ``req_ready`` is low while the core is in reset and rises in the cycle in which the timebase reads 1. It can then stay high in every cycle, so a burst can be sent at one request per cycle until the buffers fill. The sustained rate is one request every two cycles.
+A request is transferred in a cycle in which ``req_valid`` and ``req_ready`` are both high. That cycle is the handshake cycle. ``req_valid`` may fall, and ``req_data`` change, in any cycle without a handshake. ``req_ready`` is low while the core is in reset and rises in the cycle in which the timebase reads 1. It can then stay high in every cycle, so a burst can be sent at one request per cycle until the buffers fill. The sustained rate is one request every two cycles.
 
-``req_ready`` is high in every cycle in which at most three immediate requests and at most 250 timed requests are waiting, where a request counts as waiting until two cycles after the allocator takes it. It falls early enough that no transferred request is ever lost. A burst of timed requests at one per cycle can also pull it low for a few cycles while the timed lane is being taken at the full rate, because the queue's single port cannot write every cycle and read every second one.
+``req_ready`` is high in every cycle in which at most three immediate requests and at most 250 timed requests are waiting, where a request counts as waiting until two cycles after the allocator takes it. It falls early enough that no transferred request is ever lost. After two timed requests have been transferred in consecutive cycles, ``req_ready`` can also be low for one cycle at a time, never more than three cycles after a timed handshake, because the queue's single port cannot write every cycle and read as well. While timed requests arrive in consecutive cycles and the timed lane is taken at the full rate, it can be low in every second cycle for as long as the burst lasts.
 
 .. list-table:: Request word
    :header-rows: 1
@@ -189,21 +189,21 @@ Taking requests
 Requests wait in two first-in, first-out lanes: timed requests in the timed queue (at least 256 entries), immediate requests in the immediate lane (four entries). The allocator looks at the head of each lane and takes at most one request in a cycle. These rules decide the cycle g in which a request is taken, and the cycle T in which its pulse starts:
 
 #. An immediate request can be taken from the cycle after its handshake cycle, when its stamp is 20 cycles ahead. A timed head can be taken once its stamp is at most 20 cycles ahead (ARM_WINDOW = 20).
-#. When both heads may be taken, a late head goes first, and otherwise the earlier stamp, with the immediate head on a tie.
+#. When both heads may be taken, a late head goes first. A head counts as late from the first cycle in which its stamp is less than 14 cycles ahead. Between two late heads, as between two on time, the earlier stamp goes first, with the immediate head on a tie.
 #. Two grants are never in adjacent cycles, because each request reads and then writes the state table through its one port.
-#. A pulse needs a slot. Slot s can take a pulse starting at T if its last pulse ends (plays its last pair) before T, and any pulse already granted to it that has not yet started moving through the slot starts no later than g + 12. A slot with no pending or playing pulse is always free, however long it has been idle. The lowest such slot is taken. A head that finds no slot waits, and the other lane's head does not pass it.
+#. A pulse needs a slot, and a phase-only request needs none. Slot s can take a pulse starting at T if its last pulse ends (plays its last pair) before T, and any pulse already granted to it that has not yet started moving through the slot starts no later than g + 12. A slot with no pending or playing pulse is always free, however long it has been idle. The lowest such slot is taken. A head that finds no slot waits, and the other lane's head does not pass it.
 #. A pulse starts at its stamp when it is taken at least 14 cycles ahead of it. A head that is still waiting when its stamp is less than 14 cycles ahead is marked late, and the mark is kept. A late pulse starts at T = g + 14 and uses the phase of that real start. The late counter counts it once. Phase-only requests are never late.
 
-A timed request reaches the head of its lane at most 12 cycles after its handshake when the lane is empty. A timed request is on time if it is sent at least 32 cycles before its stamp (LEAD_MIN), and its start is then decided by these rules alone. One sent later can be late.
+A timed request that finds its lane empty can be taken from the second cycle after its handshake cycle. A timed request is on time if it is sent at least 32 cycles before its stamp (LEAD_MIN), and its start is then decided by these rules alone. One sent later can be late.
 
 Because an immediate request reaches the allocator 20 cycles ahead of its stamp, and timed heads are taken at most 20 cycles ahead, requests are taken in stamp order whenever the timed requests are sent in stamp order and at least LEAD_MIN ahead. Virtual-Z steps apply in the order in which requests are taken, so they apply in stamp order too.
 
-Starts are exact up to a stated density. Taking starts 20 cycles before a stamp and must end 14 cycles before it, and it runs at one request every two cycles, so up to four requests (phase-only requests included) can share a stamp. A stream of one request every two cycles is exact, with or without layers of four simultaneous starts at any spacing of at least eight cycles, as long as each slot's pulses fit. A denser stream makes its later requests late, and the reference model gives the exact outcome.
+Starts are exact up to a stated density. Taking starts 20 cycles before a stamp and must end 14 cycles before it, and it runs at one request every two cycles, so up to four requests (phase-only requests included) can share a stamp. For requests taken in stamp order, starts are exact while no span of stamps from a to b holds more than (b - a) div 2 + 4 requests, phase-only ones included, and each slot's pulses fit. That is the number of takes that fit into the b - a + 7 cycles from a - 20 to b - 14. A layer of four takes the place of four single requests. For example, single requests at stamps 0, 2, 4 and 6, a layer of four at 8, singles at 10 to 16 and a layer at 18 put 12 requests on stamps 8 to 18, where 9 fit, so three of the second layer are late. A denser stream makes its later requests late, and the reference model gives the exact outcome.
 
 Bus address map
 ---------------
 
-The slave takes 32-bit transfers only (``hsize`` = 2, ``haddr[1:0]`` = 0). ``htrans`` IDLE and BUSY get a zero-wait OKAY. Every other transfer to the block waits with ``hreadyout`` low until the core has made the access, then ends with OKAY, or with the two-cycle ERROR response for a sub-word size, an unmapped address, or any access while the core is in reset.
+The slave takes 32-bit transfers only (``hsize`` = 2, ``haddr[1:0]`` = 0). ``htrans`` IDLE and BUSY get a zero-wait OKAY, and a transfer of another size or alignment gets the two-cycle ERROR response at once. Every other transfer to the block waits with ``hreadyout`` low until the core has made the access, then ends with OKAY, or with ERROR for an unmapped address or any access while the core is in reset. Sub-word, unaligned and unmapped transfers change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ The slave takes 32-bit transfers only (``hsize`` = 2, ``haddr[1:0]`` = 0). ``htr
    * - 0x000 + 4n, n = 0 to 511
      - ``ENVELOPE[n]``
      - RW
-     - envelope sample 2n in bits 11:0, sample 2n+1 in bits 27:16, other bits read 0
+     - envelope sample 2n in bits 11:0, sample 2n+1 in bits 27:16
    * - 0x800 + 8q, q = 0 to 31
      - ``FREQUENCY[q]``
      - RW
@@ -235,9 +235,9 @@ The slave takes 32-bit transfers only (``hsize`` = 2, ``haddr[1:0]`` = 0). ``htr
    * - 0x908
      - ``STATUS``
      - RO
-     - bits 8:0: timed requests waiting, bits 18:16: immediate requests waiting, bits 27:24: slots busy (clock enabled)
+     - bits 8:0: timed requests transferred and not yet taken, bits 18:16: immediate requests transferred and not yet taken, bits 27:24: bit 24 + s is set while slot s is busy (its clock enabled)
 
-Writes to ``TIMEBASE`` and ``STATUS`` are ignored with OKAY. Envelope samples are written to every envelope bank, so all banks hold the same contents, and read from bank 0. Sample n (0 to 1023) of the envelope memory is sample n mod 4 of word n div 4.
+Bits outside the listed fields read 0, and writes to them are ignored. Writes to ``TIMEBASE`` and ``STATUS`` are ignored with OKAY. ``STATUS`` counts a request from the second cycle after its handshake to the cycle in which it is taken, so an immediate request taken in the cycle after its handshake never counts. Envelope samples are written to every envelope bank, so all banks hold the same contents, and read from bank 0. Sample n (0 to 1023) of the envelope memory is sample n mod 4 of word n div 4.
 
 Where accesses meet
 -------------------
@@ -255,7 +255,7 @@ Simultaneous starts
    Requests that share a stamp are taken in lane order, immediate first, and each takes the lowest free slot. Up to four can share a stamp and start on it.
 
 Late requests
-   A pulse that cannot be taken 14 cycles before its stamp starts 14 cycles after it is taken, with the phase of that real start, and counts once in ``LATE_COUNT``. A request that waits long enough for its stamp to read more than 2^23 cycles ahead keeps its late mark. When a write to ``LATE_COUNT`` and a late pulse meet in one cycle, the clear comes first, so the count reads 1.
+   A pulse that cannot be taken 14 cycles before its stamp starts 14 cycles after it is taken, with the phase of that real start, and counts once in ``LATE_COUNT``, in the cycle in which it is taken. A request that waits long enough for its stamp to read more than 2^23 cycles ahead keeps its late mark. When a write to ``LATE_COUNT`` and a late pulse meet in one cycle, the clear comes first, so the count reads 1.
 
 Timebase wrap
    The timebase wraps from 2^24 - 1 to 0. Stamps across the wrap compare correctly by their difference, and the phase is continuous, because f x 2^25 is 0 modulo 2^24.
@@ -264,7 +264,7 @@ Resets
 ------
 
 Core reset alone (``rst_n`` low)
-   The core's registers clear: the queue and the lane empty, slots stop, the DAC outputs read 0, ``req_ready`` is low and ``LATE_COUNT`` is 0. Most clear at once. The registers that drive the SRAMs' pins clear by the second ``clk`` edge after the assertion instead, and every SRAM is disabled from the first, so that each SRAM access is made whole or not at all, wherever the assertion falls. The SRAMs keep their contents, so envelopes and state-table rows survive. A bus access that reaches a core-side resource while the core is in reset ends with ERROR. An access that the core had not yet made when the reset came is dropped with ERROR, and one that it had made but not yet acknowledged also ends with ERROR, although its write stands. An envelope write cut by a core reset can have reached some banks and not others, so software writes that word again after an ERROR. The bus side learns that the core has left reset through a synchronizer, so a transfer whose address phase falls within three ``hclk`` cycles of the core's release can still end with ERROR. The timebase restarts at 0 as stated above, and ``req_ready`` rises in the cycle in which it reads 1, ready for a transfer.
+   The core's registers clear: the queue and the lane empty, slots stop, the DAC outputs read 0, ``req_ready`` is low and ``LATE_COUNT`` is 0. Most clear at once. The registers that drive the SRAMs' pins clear by the second ``clk`` edge after the assertion instead, and every SRAM is disabled from the first, so that each SRAM access is made whole or not at all, wherever the assertion falls. The SRAMs keep their contents, so envelopes and state-table rows survive. A request taken five or more cycles before the reset has added its virtual-Z step to its qubit's offset, and one taken less than five cycles before it may or may not have added it. A bus access that reaches a core-side resource while the core is in reset ends with ERROR. An access that the core had not yet made when the reset came is dropped with ERROR, and one that it had made but not yet acknowledged also ends with ERROR, although its write stands. One that it had acknowledged before the reset can still end with OKAY, up to four ``hclk`` cycles after the assertion (plus the core reset's propagation delay), while the acknowledgement crosses to ``hclk``. An envelope write cut by a core reset can have reached some banks and not others, so software writes that word again after an ERROR. The bus side learns that the core has left reset through a synchronizer, so a transfer whose address phase ends less than three ``hclk`` cycles after edge E+1 can still end with ERROR. A later one is always taken. The timebase restarts at 0 as stated above, and ``req_ready`` rises in the cycle in which it reads 1, ready for a transfer.
 
 Fabric reset alone (``hresetn`` low)
    The AHB slave returns to idle with ``hreadyout`` high, and the core keeps playing and taking requests. An access that the core had already taken completes in the core. An access that it had not taken is dropped. The first transfer after the release (in the first ``hclk`` cycle after ``hresetn`` is sampled high) is taken, and it may wait a few cycles while the bridge finishes the old handshake.

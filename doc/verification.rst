@@ -6,7 +6,7 @@ The line is verified by a self-checking top-level testbench that drives the port
 Reference model
 ---------------
 
-``model/dds_model.py`` holds the sine table formula, the phase and product arithmetic, rounding and saturation, the two request lanes and the take rules, slots, lateness, the late counter, the state table and the bus map. ``tests/test_model.py`` has 57 unit tests (``python3 -m pytest -q tests``). One of them (``test_rounding_examples_fail_on_round_half_down``) shows that the rounding checks fail on a deliberately wrong rounding function.
+``model/dds_model.py`` holds the sine table formula, the phase and product arithmetic, rounding and saturation, the two request lanes and the take rules, slots, lateness, the late counter, the state table and the bus map. ``tests/test_model.py`` has 65 unit tests (``python3 -m pytest -q tests``). One of them (``test_rounding_examples_fail_on_round_half_down``) shows that the rounding checks fail on a deliberately wrong rounding function.
 
 Testbench
 ---------

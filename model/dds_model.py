@@ -16,6 +16,9 @@ LATE_COUNT_MAX = 65535
 # State-table write-back lands within this many cycles of the grant
 WRITE_BACK_CYCLES = 8
 
+# A core reset at least this many cycles after a grant keeps the grant's step
+RESET_STEP_KEPT = 5
+
 SINE_TABLE = [math.floor(2047 * math.sin(math.pi / 2 * (i + 0.5) / 128) + 0.5)
               for i in range(128)]
 
@@ -130,7 +133,7 @@ class LineModel:
     gives, so a caller can try the earliest and the latest landing.
     """
 
-    def __init__(self, envelope, frequency, offset, num_slots=4, timed_delay=1,
+    def __init__(self, envelope, frequency, offset, num_slots=4, timed_delay=2,
                  timebase_at_zero=0):
         self.envelope = [list(word) for word in envelope]
         self.frequency = list(frequency)
@@ -183,7 +186,7 @@ class LineModel:
             # An update still in flight may or may not reach the table
             if cycle in reset_cycles:
                 for grant_cycle, pending in recent_grants:
-                    if cycle - grant_cycle <= WRITE_BACK_CYCLES:
+                    if cycle - grant_cycle < RESET_STEP_KEPT:
                         unknown_rows.add(pending.request.qubit)
                 timed_lane.clear()
                 immediate_lane.clear()
@@ -305,8 +308,12 @@ class LineModel:
             state.dac = tuple(round_saturate(v) for v in total)
             state.slots_playing = playing
             state.late_count = late_count
-            state.timed_waiting = len(timed_lane)
-            state.immediate_waiting = len(immediate_lane)
+
+            # STATUS levels, from the second cycle after a handshake to the take
+            waiting = timed_lane + immediate_lane + ([state.grant] if state.grant else [])
+            waiting = [p for p in waiting if p.handshake <= cycle - 2]
+            state.timed_waiting = sum(1 for p in waiting if not p.request.immediate)
+            state.immediate_waiting = sum(1 for p in waiting if p.request.immediate)
             trace.append(state)
 
         return Trace(trace, numbered, history)

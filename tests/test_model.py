@@ -1,6 +1,7 @@
 """Hand-worked examples from the interface specification, run against the model."""
 
 import os
+import random
 import sys
 
 import pytest
@@ -116,6 +117,7 @@ def test_immediate_example_from_handshake_at_100():
     trace = line().run(200, {100: request(immediate=1)})
     assert first_sample(trace) == 121
     assert trace.cycles[121].timebase == 121
+    assert not any(state.immediate_waiting for state in trace.cycles)
 
 
 def test_immediate_pulse_samples():
@@ -145,6 +147,8 @@ def test_timed_pulse_on_its_stamp():
     trace = line().run(300, {10: request(start=200)})
     assert first_sample(trace) == 200
     assert trace.requests[0].grant == 180
+    waiting = [cycle for cycle, state in enumerate(trace.cycles) if state.timed_waiting]
+    assert waiting == list(range(12, 181))
 
 
 def test_timed_stamp_across_the_timebase_wrap():
@@ -167,8 +171,8 @@ def test_stamp_more_than_half_range_ahead_is_past():
     stamp = (1 << 23) + 40
     trace = line().run(200, {10: request(start=stamp)})
     assert trace.requests[0].late
-    assert trace.requests[0].grant == 11
-    assert first_sample(trace) == 25
+    assert trace.requests[0].grant == 12
+    assert first_sample(trace) == 26
     assert trace.cycles[30].late_count == 1
 
 
@@ -212,6 +216,39 @@ def test_fifth_on_one_stamp_is_late():
     assert trace.cycles[150].late_count == 1
 
 
+def test_layer_after_singles_makes_three_late():
+    stamps = [100, 102, 104, 106] + [108] * 4 + [110, 112, 114, 116] + [118] * 4
+    requests = {10 + n: request(qubit=n, words=1, start=stamp) for n, stamp in enumerate(stamps)}
+    trace = line().run(300, requests)
+    assert [p.late for p in trace.requests] == [False] * 13 + [True] * 3
+    stamps[-4:] = [126] * 4
+    requests = {10 + n: request(qubit=n, words=1, start=stamp) for n, stamp in enumerate(stamps)}
+    trace = line().run(300, requests)
+    assert all(p.start == p.request.start for p in trace.requests)
+
+
+def within_density(stamps):
+    stamps = sorted(stamps)
+    return all(j - i + 1 <= (stamps[j] - stamps[i]) // 2 + 4
+               for i in range(len(stamps)) for j in range(i, len(stamps)))
+
+
+def test_streams_within_the_density_start_exactly():
+    generator = random.Random(1)
+    for _ in range(40):
+        stamps = []
+        stamp = 60
+        while len(stamps) < 40:
+            stamp += generator.choice([0, 1, 2, 2, 3, 4, 8])
+            for _ in range(generator.choice([1, 1, 2, 3, 4])):
+                if within_density(stamps + [stamp]):
+                    stamps.append(stamp)
+        requests = {n: request(qubit=n % 32, words=generator.choice([0, 1]), start=stamp)
+                    for n, stamp in enumerate(stamps)}
+        trace = line().run(stamps[-1] + 40, requests)
+        assert all(p.start == p.request.start and not p.late for p in trace.requests)
+
+
 def test_phase_only_requests_count_toward_density_but_are_never_late():
     requests = {n: request(qubit=1, words=0, step=1, start=100) for n in range(4)}
     requests[4] = request(qubit=1, words=1, start=100)
@@ -250,6 +287,38 @@ def test_one_slot_back_to_back_at_full_rate():
     assert [p.slot for p in stream] == [3] * 6
     assert [p.grant for p in stream] == [80] + [100 + 2 * n - 14 for n in range(1, 6)]
     assert all(p.start == 100 + 2 * n for n, p in enumerate(stream))
+
+
+def test_phase_only_request_needs_no_slot():
+    requests = {2 * n + 1: request(1, qubit=n, words=40) for n in range(4)}
+    requests[10] = request(qubit=5, words=0, step=1, start=60)
+    trace = line().run(200, requests)
+    phase_only = trace.requests[4]
+    assert phase_only.grant == 40 and phase_only.slot is None
+    assert phase_only.offset == 1 << 6
+
+
+def test_head_is_late_from_its_first_late_cycle():
+    # Slot 0 can take a start at 62 but not at 61, so the pulse stamped 61 is taken late in 48
+    requests = {2 * n + 1: request(1, qubit=n, words=20) for n in range(4)}
+    requests[40] = request(1, qubit=4, words=1)
+    requests[46] = request(qubit=5, words=0, start=30)
+    trace = line().run(200, requests)
+    late_pulse, phase_only = trace.requests[4], trace.requests[5]
+    assert late_pulse.late and late_pulse.grant == 48 and late_pulse.start == 62
+    assert phase_only.grant == 50
+
+
+@pytest.mark.parametrize('timed_stamp, timed_first', [(41, False), (31, True), (34, False)])
+def test_two_late_heads_take_the_earlier_stamp(timed_stamp, timed_first):
+    requests = {2 * n + 1: request(1, qubit=n, words=20) for n in range(4)}
+    requests[11] = request(qubit=5, words=1, start=timed_stamp)
+    requests[13] = request(1, qubit=4, words=1)
+    trace = line().run(200, requests)
+    timed_request, immediate_request = trace.requests[4], trace.requests[5]
+    assert timed_request.late and immediate_request.late
+    first, second = (timed_request, immediate_request) if timed_first else (immediate_request, timed_request)
+    assert (first.grant, second.grant) == (48, 50)
 
 
 def test_immediate_first_on_a_tie_and_steps_in_take_order():
@@ -297,6 +366,15 @@ def test_core_reset_restarts_the_timebase():
     assert all(state.dac == (0, 0, 0, 0) for state in trace.cycles)
     trace = line().run(300, {60: request(start=100)}, resets=[(20, 25)])
     assert first_sample(trace) == 126
+
+
+def test_core_reset_keeps_a_step_taken_five_cycles_before():
+    requests = {10: request(1, qubit=3, words=0, step=1), 100: request(1, qubit=3, words=0, step=1)}
+    grant = line().run(40, {10: requests[10]}).requests[0].grant
+    trace = line().run(200, requests, resets=[(grant + 5, grant + 10)])
+    assert trace.requests[1].offset == 2 << 6
+    with pytest.raises(ValueError, match='row unknown after reset'):
+        line().run(200, requests, resets=[(grant + 4, grant + 10)])
 
 
 def test_late_counter_saturates():
