@@ -65,7 +65,7 @@ size-by-unit:
 	@sed -n '/=== design hierarchy ===/,/ wires$$/p' $(BUILD)/size/size_by_unit.txt
 
 # Floorplan with scan cells, macros, pins and power grid
-FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN TRACK_PITCH_X TRACK_PITCH_Y MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_WIDTH CORE_HEIGHT TRACK_PITCH_X TRACK_PITCH_Y MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER
 $(HASH)/2_1_floorplan: $(HASH)/synth FORCE
 	$(call stage_hash,flow/floorplan.py flow/common.py,$(FLOORPLAN_SETTINGS),$(HASH)/synth)
 $(BUILD)/2_1_floorplan.odb: $(HASH)/2_1_floorplan $(BUILD)/synth.v $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)

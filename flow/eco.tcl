@@ -61,7 +61,35 @@ report_corners 5_4_estimated
 # again brings; without them an SRAM data output's net (72.5 fF against 64) and an SRAM data
 # input's slew (0.599 ns against 0.595) came out just over sign-off's limits at the slow corner.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# The core reset's tree stays out of the setup repair. With test_mode free, the flow times its
+# recovery paths from the rst_n port through the test-mode mux at the functional period, which no
+# mode has: sign-off times them from the second reset flip-flop in func and at 40 ns in shift. The
+# 0.25 ns margin still took them in (+0.133 ns), and resizing the tree's routed buffers stopped the
+# incremental global route with GRT-0703 (the first build with the memory reset).
+set reset_root [$block findNet core_rst_n]
+set reset_tree [list [[$reset_root getFirstOutput] getInst]]
+set reset_nets [list $reset_root]
+while {[llength $reset_nets]} {
+  set net [lindex $reset_nets 0]
+  set reset_nets [lrange $reset_nets 1 end]
+  lappend reset_tree $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    lappend reset_tree $inst
+    lappend reset_nets [[$inst findITerm X] getNet]
+  }
+}
+set reset_tree [lmap object $reset_tree {expr {[$object isDoNotTouch] ? [continue] : $object}}]
+foreach object $reset_tree {
+  $object setDoNotTouch 1
+}
+puts "ECO: [llength $reset_tree] nets and buffers of the core reset tree left out of the setup repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+foreach object $reset_tree {
+  $object setDoNotTouch 0
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # repair_design leaves a pin whose slew is over its limit only through the wire's own degradation,

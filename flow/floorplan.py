@@ -1,5 +1,6 @@
 # Outline, rows and tracks from the synthesized area, with scan flops
 import math
+import os
 import sys
 
 sys.path.insert(0, "flow")
@@ -50,6 +51,11 @@ row_height = microns(design, site.getHeight())
 core_area = (cell_area + macro_area) / utilization
 width = math.ceil(math.sqrt(core_area * aspect) / site_width) * site_width
 height = math.ceil(core_area / width / row_height) * row_height
+
+# The outline is frozen, so a later RTL keeps it and only its utilization moves
+if os.environ.get("CORE_WIDTH") and os.environ.get("CORE_HEIGHT"):
+    width = round(env("CORE_WIDTH", float) / site_width) * site_width
+    height = round(env("CORE_HEIGHT", float) / row_height) * row_height
 margin_x = math.ceil(env("CORE_MARGIN", float) / site_width) * site_width
 margin_y = math.ceil(env("CORE_MARGIN", float) / row_height) * row_height
 

@@ -29,6 +29,10 @@ export CORE_UTILIZATION ?= 0.52
 export UTILIZATION_TOLERANCE ?= 0.01
 export CORE_ASPECT ?= 1.4
 export CORE_MARGIN ?= 7.56
+# Core of the outline frozen with the RTL (die 1572.96 x 1130.22 um), which the two settings
+# above derived from release 1.0's synthesis
+export CORE_WIDTH ?= 1557.60
+export CORE_HEIGHT ?= 1115.10
 export TRACK_PITCH_X ?= 0.48
 export TRACK_PITCH_Y ?= 0.42
 

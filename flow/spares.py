@@ -82,8 +82,7 @@ for region, insts in members.items():
     if not insts:
         sys.exit(f"ERROR: region {region} has no flops")
 
-# Free area: the core less its pin edges and the macros with their halos. Legalisation may shift a
-# cluster by a few sites, so it starts a little further off.
+# Free area: the core less its pin edges and the macros with their halos, with a small margin
 legal_margin = dbu(design, 5.0)
 keepouts = []
 for inst in block.getInsts():
@@ -115,24 +114,6 @@ def snap(x, y):
     column = core.xMin() + round((x - core.xMin()) / site_width) * site_width
     row = core.yMin() + round((y - core.yMin()) / row_height) * row_height
     return int(column), int(row)
-
-
-def nearest_allowed(x, y):
-    """The allowed corner nearest to x, y, searched on rings of growing size."""
-    start_x, start_y = snap(x - span_x / 2, y - span_y / 2)
-    for ring in range(0, 400):
-        step = ring * row_height
-        best = None
-        for dx in range(-ring, ring + 1):
-            for dy in (-ring, ring) if abs(dx) != ring else range(-ring, ring + 1):
-                candidate = snap(start_x + dx * row_height, start_y + dy * row_height)
-                if allowed(*candidate):
-                    distance = abs(candidate[0] - start_x) + abs(candidate[1] - start_y)
-                    if best is None or distance < best[0]:
-                        best = (distance, candidate)
-        if best:
-            return best[1]
-    sys.exit(f"ERROR: no free place for a cluster near {microns(design, x):.1f}, {microns(design, y):.1f}")
 
 
 # Clusters on a lattice of diamonds whose corners touch, so that each covers the cells within reach
@@ -177,13 +158,26 @@ step = dbu(design, 7.56)
 candidates = [snap(x, y) for x in range(core.xMin(), core.xMax(), step) for y in range(core.yMin(), core.yMax(), step)]
 candidates = [corner for corner in candidates if allowed(*corner)]
 candidate_centres = numpy.array([cluster_centre(corner) for corner in candidates], dtype=float)
+candidate_corners = numpy.array(candidates, dtype=float)
+
+
+def clear_of(chosen):
+    """Candidates that keep a row's gap to every chosen cluster, since the clusters are fixed."""
+    free = numpy.ones(len(candidates), dtype=bool)
+    for x, y in chosen:
+        free &= ((candidate_corners[:, 0] >= x + span_x + row_height) | (candidate_corners[:, 0] + span_x + row_height <= x)
+                 | (candidate_corners[:, 1] >= y + span_y + row_height) | (candidate_corners[:, 1] + span_y + row_height <= y))
+    return free
 
 
 def place(centres):
     chosen = []
     for x, y in centres:
-        index = int(numpy.argmin(numpy.abs(candidate_centres[:, 0] - x) + numpy.abs(candidate_centres[:, 1] - y)))
-        chosen.append(candidates[index])
+        distance = numpy.abs(candidate_centres[:, 0] - x) + numpy.abs(candidate_centres[:, 1] - y)
+        distance[~clear_of(chosen)] = numpy.inf
+        if numpy.isinf(distance.min()):
+            sys.exit(f"ERROR: no free place for a cluster near {microns(design, x):.1f}, {microns(design, y):.1f}")
+        chosen.append(candidates[int(numpy.argmin(distance))])
     uncovered = numpy.ones(len(points), dtype=bool)
     for corner in chosen:
         uncovered &= ~covered_by(corner)
@@ -195,6 +189,7 @@ def place(centres):
             distance = (numpy.abs(candidate_centres[:, 0:1] - block_points[None, :, 0])
                         + numpy.abs(candidate_centres[:, 1:2] - block_points[None, :, 1]))
             gains += numpy.count_nonzero(distance <= reach_dbu, axis=1)
+        gains[~clear_of(chosen)] = 0
         if gains.max() == 0:
             sys.exit(f"ERROR: {int(uncovered.sum())} logic cells lie out of reach of every allowed cluster place")
         corner = candidates[int(numpy.argmax(gains))]
@@ -235,7 +230,12 @@ for region, insts in members.items():
                    + abs(cluster_centre(site[2])[1] - middle[1]))
         site[0] = region
     else:
-        sites.append([region, region, nearest_allowed(*middle)])
+        taken = clear_of([site[2] for site in sites])
+        distance = numpy.abs(candidate_centres[:, 0] - middle[0]) + numpy.abs(candidate_centres[:, 1] - middle[1])
+        distance[~taken] = numpy.inf
+        if numpy.isinf(distance.min()):
+            sys.exit(f"ERROR: no free place for the cluster of region {region}")
+        sites.append([region, region, candidates[int(numpy.argmin(distance))]])
 grid_count = 0
 for site in sites:
     if site[0] is None:
@@ -266,7 +266,8 @@ for cluster, region, (x, y) in sites:
         orient = "R0" if ((row_y - core.yMin()) // row_height) % 2 == 0 else "MX"
         inst.setOrient(orient)
         inst.setLocation(x + offset[row], row_y)
-        inst.setPlacementStatus("PLACED")
+        # Legalisation moved clusters by up to 11 um, onto a pin edge, so they are fixed where placed
+        inst.setPlacementStatus("FIRM")
         odb.dbStringProperty_create(inst, "spare_region", region)
         offset[row] += inst.getMaster().getWidth()
         insts[role] = inst

@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--top", default="dds_line")
     parser.add_argument("--expect-macros", type=int, required=True,
                         help="number of SRAM instances that the design holds")
+    parser.add_argument("--verbose", action="store_true", help="list every register in the fan-in")
     parser.add_argument("--enable-register", required=True,
                         help="pattern of the register that must reach every A_MEN pin")
     args = parser.parse_args()
@@ -137,9 +138,9 @@ def main():
               f"{len(cleared)} cleared asynchronously, enable {'behind' if gated else 'not behind'} "
               f"{args.enable_register}")
         offenders += not gated
-        for name in cleared:
+        for name in sorted(registers) if args.verbose else cleared:
             kind, pins = registers[name]
-            print(f"  {name} ({kind}, {' '.join(pins)})")
+            print(f"  {name} ({kind}{', ' if pins else ''}{' '.join(pins)})")
         offenders += len(cleared)
 
     if offenders:

@@ -57,4 +57,4 @@ echo "write_json $out/netlist.json" >> "$script"
 echo "source: $source"
 yosys -q -l "$out/yosys.log" -s "$script" > /dev/null 2>&1 || fail "yosys stopped, see $out/yosys.log"
 python3 scripts/memory_reset.py "$out/netlist.json" --top "$top" --expect-macros "$macros" \
-  --enable-register "$enable_register"
+  --enable-register "$enable_register" ${MEMORY_RESET_VERBOSE:+--verbose}
