@@ -352,6 +352,20 @@ check-memory-reset-rtl:
 	@mkdir -p build/memory_reset
 	set -o pipefail; TARGETS_DIR=build/memory_reset bash scripts/memory_reset.sh rtl 2>&1 | tee build/memory_reset/rtl.log
 
+# How much later than u_reset_sync.memory_run the core reset's clear reaches the registers in front
+# of the SRAMs, timed on the routed database with clear arcs. A report, with no limit.
+.PHONY: reset-race
+reset-race: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/reset_race
+	set -o pipefail; MEMORY_RESET_VERBOSE=1 TARGETS_DIR=$(BUILD)/reset_race bash scripts/memory_reset.sh $(HANDOFF)/$(DESIGN_TOP).v \
+	  > $(BUILD)/reset_race/registers.log
+	grep '^  ' $(BUILD)/reset_race/registers.log | grep -v 'u_reset_sync.memory_run' | sed 's/^  //; s/ (.*//' | sort -u \
+	  > $(BUILD)/reset_race/registers.txt
+	for corner in fast slow; do \
+	  MODE=func CORNER=$$corner STAGE_DB=$(BUILD)/final.odb RACE_SPEF=$(BUILD)/final_$$corner.spef \
+	    RACE_REGISTERS=$(BUILD)/reset_race/registers.txt $(OPENROAD) scripts/reset_race.tcl || exit 1; \
+	done 2>&1 | tee $(BUILD)/reset_race/race.log | grep '^RACE'
+
 # The database that CI places, for signoff's early run
 print-placed-odb:
 	@echo $(BUILD)/3_2_scan.odb

@@ -26,7 +26,7 @@ Clocks, resets and modes
 
 ``rst_n`` is released by the sequencer on a ``clk`` edge that all four lines share, and its release is timed at the port like a request input (3.0 ns). It still passes two flip-flops (``reset_sync``), which now act as a fixed delay, so every line's timebase starts on the same edge. ``hresetn`` is the AHB bus reset, released on an ``hclk`` edge and timed as an AHB input (9.0 ns) with no synchronizer, so the slave can take a transfer in the first cycle after the release.
 
-The SRAMs keep their contents through a core reset, so no reset may disturb an access. An asynchronous clear on a register that drives an SRAM pin would move the pin at a random moment, and a reset asserted within the macro's setup and hold window of a ``clk`` edge (about 0.6 ns before to 1 ns after it at the typical corner) could then write a wrong row or word. The registers in the fan-in of every SRAM pin (the state-table port in ``phase_restore`` and ``config_regs``, ``grant_valid`` in the allocator, the envelope banks' port registers and the queue's pointers and counts) therefore have no asynchronous clear. They clear synchronously from ``sram_rst_n``, which ``reset_sync`` makes by taking its first flip-flop into a third one (``memory_run``) on every ``clk`` edge. That copy falls at the first edge that samples the reset and rises together with ``core_rst_n`` at edge E+1, and it also gates every SRAM enable. The enables are thus off from the first edge after the assertion, and a register that catches the other registers' clearing on that edge can only drive a disabled macro. This holds because the clear reaches those registers' inputs later than it reaches ``memory_run``. The clear's path runs through the second reset flip-flop, the test-mode mux, the reset tree and a flip-flop's clear-to-output arc, and ``memory_run`` hangs on the first flip-flop's output. Static timing does not time that race, since clear arcs are left out. ``scripts/memory_reset.py`` checks the structure on the RTL and on the routed netlist.
+The SRAMs keep their contents through a core reset, so no reset may disturb an access. An asynchronous clear on a register that drives an SRAM pin would move the pin at a random moment, and a reset asserted within the macro's setup and hold window of a ``clk`` edge (about 0.6 ns before to 1 ns after it at the typical corner) could then write a wrong row or word. The registers in the fan-in of every SRAM pin (the state-table port in ``phase_restore`` and ``config_regs``, ``grant_valid`` in the allocator, the envelope banks' port registers and the queue's pointers and counts) therefore have no asynchronous clear. The ones that hold a state clear synchronously from ``sram_rst_n``, which ``reset_sync`` makes by taking its first flip-flop into a third one (``memory_run``) on every ``clk`` edge. Addresses and write data that a valid bit or an enable qualifies have no reset at all, so that they keep their clock gates, because Yosys's ``clockgate`` leaves a register with a synchronous reset and an enable ungated (113 flip-flops and 1.2 mW in the first build with the change). ``sram_rst_n`` falls at the first edge that samples the reset and rises together with ``core_rst_n`` at edge E+1, and it also gates every SRAM enable. The enables are thus off from the first edge after the assertion, and a register that catches the other registers' clearing on that edge can only drive a disabled macro. This holds because the clear reaches those registers' inputs later than it reaches ``memory_run``. The clear's path runs through the second reset flip-flop, the test-mode mux, the reset tree and a flip-flop's clear-to-output arc, and ``memory_run`` hangs on the first flip-flop's output. Sign-off's timing leaves clear arcs out, so ``make reset-race`` times that race on the routed database with them enabled. ``scripts/memory_reset.py`` checks the structure on the RTL and on the routed netlist.
 
 In the ``func`` mode ``test_mode`` and ``scan_en`` are 0. In the ``shift`` mode both are 1 and both clocks run at 40 ns. Every flip-flop is a scan flip-flop. Every clock gate is ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with its test enable on ``test_mode``. ``test_mode`` also bypasses the ``rst_n`` synchronizer.
 

@@ -11,7 +11,7 @@ Reference model
 Testbench
 ---------
 
-``tests/cases/generate.py`` runs the model on each case's stimulus and writes the stimulus and the expected streams as ``$readmemh`` files under ``tests/cases/<run>/``. The generator refuses a case whose expected output would depend on something the specification leaves free (the timed-queue delay within its bound, or when a bus write lands). Where the specification allows two outcomes, as for a bus write that races a request on one qubit, the case carries both and the bench accepts either, but checks the row and the next pulse against the one it saw.
+``tests/cases/generate.py`` runs the model on each case's stimulus and writes the stimulus and the expected streams as ``$readmemh`` files under ``tests/cases/<run>/``. The generator refuses a case whose expected output would depend on something the specification leaves free (the timed-queue delay within its bound, or when a bus write lands). Where the specification allows two outcomes, as for a bus write that races a request on one qubit, the case carries both and the bench accepts either, but checks the row and the next pulse against the one it saw. The case files are locked with the specification's limits. Since the model counts the ``STATUS`` levels from the second cycle after a handshake to the take, as the interface specification now states, the generator writes other ``STATUS`` read masks for ``bus_protocol``, ``core_reset`` and ``late`` (one read each) than the locked copies, which stay as they are. The bench passed on both sets.
 
 .. list-table::
    :header-rows: 1

@@ -139,3 +139,43 @@ proc rebuild_gated_branches {gate_pattern limit driver_master leaf_master prefix
   puts "Gated branches rebuilt: $removed buffers removed, $count added"
   return $count
 }
+
+# The tree builder can leave out the upper levels of a small H-tree and drive all its 16 branches
+# from the root buffer, past the kit's fanout limit of 8 (run 023, behind the req_valid gate). Such a
+# net gets one more level: a buffer like its driver for every eight loads, at their centre.
+proc split_wide_clock_nets {roots prefix} {
+  set block [ord::get_db_block]
+  set count 0
+  set nets $roots
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_s?lgcp_} $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [$inst getLocation] x y }
+      lappend loads [list $iterm $x $y]
+    }
+    set driver [$net getFirstOutput]
+    if {[llength $loads] <= 8 || $driver eq "NULL"} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^sg13g2_buf_} $master]} {
+      set master [lindex $::env(CTS_BUFFERS) end]
+    }
+    foreach group [split_pins $loads 8] {
+      foreach point $group { [lindex $point 0] disconnect }
+      set group_net [add_clock_buffer $block $master "${prefix}_${count}" [centre $group] $net]
+      incr count
+      foreach point $group { [lindex $point 0] connect $group_net }
+    }
+    puts "Clock net [$net getName]: [llength $loads] loads split under [llength [split_pins $loads 8]] buffers"
+  }
+  return $count
+}

@@ -63,6 +63,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 detailed_placement
 rebuild_gated_branches "g_slot*.u_clock_gate.*" $::env(CLOCK_REBUILD_LIMIT) $::env(CLOCK_BALANCE_DRIVER) \
   $::env(CTS_SINK_BUFFER) clkbuf_gated
+split_wide_clock_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm hclk] getNet]] clkbuf_split
 detailed_placement
 
 # The spare gates join the free-running tree of their clock at the nearest buffer with a free load,

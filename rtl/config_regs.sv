@@ -137,22 +137,25 @@ module config_regs (
   end
 
   // State-table access
-  // These registers drive the table's pins, so they clear on a clk edge.
+  // These registers drive the table's pins, so state_request clears on a clk
+  // edge. The access itself needs no reset, since state_request qualifies it,
+  // and without one its registers keep their clock gate.
   always_ff @(posedge clk) begin
     if (!sram_rst_n) begin
       state_request <= 1'b0;
-      state_write <= 1'b0;
-      state_qubit <= '0;
-      state_field <= 1'b0;
-      state_write_data <= '0;
     end else if (start && state_select) begin
       state_request <= 1'b1;
+    end else if (state_request && state_done) begin
+      state_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && state_select) begin
       state_write <= core_write;
       state_qubit <= core_address[7:3];
       state_field <= core_address[2];
       state_write_data <= core_write_data[23:0];
-    end else if (state_request && state_done) begin
-      state_request <= 1'b0;
     end
   end
 

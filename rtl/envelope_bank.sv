@@ -44,27 +44,28 @@ module envelope_bank (
   logic upper_half;
   logic [47:0] memory_data;
 
-  // These registers drive the SRAM's pins, so they clear on a clk edge
+  // These registers drive the SRAM's pins, so the enables clear on a clk edge.
+  // The address and data need no reset, since memory_enable qualifies them,
+  // and without one they keep their clock gates.
   always_ff @(posedge clk) begin
     if (!sram_rst_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
-      memory_address <= '0;
     end else begin
       memory_enable <= slot_read || bus_take;
       memory_write <= bus_take && bus_write;
-      if (slot_read)
-        memory_address <= slot_word;
-      else if (bus_take)
-        memory_address <= bus_address[8:1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!sram_rst_n) begin
-      write_data <= '0;
-      upper_half <= 1'b0;
-    end else if (bus_take) begin
+    if (slot_read)
+      memory_address <= slot_word;
+    else if (bus_take)
+      memory_address <= bus_address[8:1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_take) begin
       write_data <= bus_write_data;
       upper_half <= bus_address[0];
     end
