@@ -85,7 +85,7 @@ Most of each run across 2^24 or 2^23 is one quiet stretch, which the bench check
 Coverage and mutants
 --------------------
 
-Sign-off's coverage check gave 100% of lines and 99.76% of branches. Its mutant check caught 27 of 30 mutants over all modules and 19 of 20 in control logic, with one more proved equivalent. The survivors are:
+On the RTL with the memory reset, sign-off's mutant check caught 28 of 30 mutants over all modules and 17 of 20 in control logic, with one more proved equivalent (run 023). Its coverage check gave 100% of lines and 99.76% of branches on release 1.2's RTL. The survivors of both draws are:
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +98,14 @@ Sign-off's coverage check gave 100% of lines and 99.76% of branches. Its mutant 
      - While ``state_request`` is high the same access holds ``core_request`` high, and the access registers change only when a new access is taken, so the extra start reloads the values already held.
    * - bit 8 of slot 3's ``pairs_left`` inverted
      - The register is only loaded with 2L-1, which is odd. Inverting the top bit adds 256 modulo 512 at every step, and an early zero would need an even count, so the count still reaches zero on the same step.
+   * - ``u_allocator.immediate_pulse_stored`` never reset
+     - The register is loaded in every cycle with an immediate head and read only while ``immediate_seen`` is set. That flag resets, and it is set only at an edge that loads the register too.
+   * - the ``READY`` case of ``ahb_slave`` stuck at 1 in the logic of ``word_address`` (run 023's draw)
+     - ``word_address`` then also loads on a transfer in the other phases. In all of them ``hreadyout`` is low, so an AHB-Lite bus holds ``hready`` low and no transfer is seen until the slave is back in ``READY``.
    * - slot 1's ``armed_valid`` stuck at 1 after it clears
      - The slot replays its old armed pulse, but only when it is granted again within a few cycles of exactly 2^24 cycles after its last start, which the bench's runs never reach. The long run ``slot_replay`` tries one such grant, ten cycles before the old start. With the mutation applied to a copy of the RTL (slot 1 only), that run fails at cycle 2^24 + 80, where slot 1 plays its old pulse again. Sign-off's mutant check does not run the long runs, so it still lists this survivor.
 
-The first three arguments are reasoning only. Sign-off's proof left them undecided.
+The arguments other than the last are reasoning only. Sign-off's proof left them undecided. The draw changes with the RTL, so release 1.2's draw had the ``config_regs`` start condition and run 023's has the ``READY`` case and ``immediate_pulse_stored``.
 
 Not simulated
 -------------

@@ -225,3 +225,12 @@ router's count of markers. Sign-off's own figures are in the run's record.
      - 0
      - 0 (router and kit deck)
      - 724,379
+   * - 023
+     - memory reset (027e548): SRAM port registers without asynchronous clear, frozen outline, fixed spare clusters; two ECO drills
+     - GDS, whole sign-off: SIGNOFF OPEN (1.1 power goal), 28 passed; idle power and stage spread missed
+     - +0.255 (sign-off)
+     - 0.0 (sign-off)
+     - +0.160 / +0.055 (sign-off)
+     - 0
+     - 0 (router and kit deck)
+     - 721,768

@@ -12,7 +12,7 @@ proc arrival_report {args} {
   report_checks -path_delay min -from [get_ports rst_n] {*}$args -format full -digits 3
   set text [sta::redirect_string_end]
   if {![regexp {([-0-9.]+)\s+data arrival time} $text -> arrival]
-      || ![regexp {\n\s+[-0-9.]+\s+([-0-9.]+) \^ \S+/CLK } $text -> clock]} {
+      || ![regexp {\n\s+([-0-9.]+) \^ \S+/CLK } $text -> clock]} {
     puts $text
     error "no path found for $args"
   }
