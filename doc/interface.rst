@@ -264,7 +264,7 @@ Resets
 ------
 
 Core reset alone (``rst_n`` low)
-   Every core register clears: the queue and the lane empty, slots stop, the DAC outputs read 0, ``req_ready`` is low and ``LATE_COUNT`` is 0. The registers that drive the SRAMs' pins have no asynchronous clear and take the reset by the second ``clk`` edge after the assertion, and every SRAM is disabled from the first, so that each SRAM access is made whole or not at all, wherever the assertion falls. The SRAMs keep their contents, so envelopes and state-table rows survive. A request taken five or more cycles before the reset has added its virtual-Z step to its qubit's offset, and one taken less than five cycles before it may or may not have added it. A bus access that reaches a core-side resource while the core is in reset ends with ERROR. An access that the core had not yet made when the reset came is dropped with ERROR, and one that it had made but not yet acknowledged also ends with ERROR, although its write stands. One that it had acknowledged before the reset can still end with OKAY, up to four ``hclk`` cycles after the assertion (plus the core reset's propagation delay), while the acknowledgement crosses to ``hclk``. An envelope write cut by a core reset can have reached some banks and not others, so software writes that word again after an ERROR. The bus side learns that the core has left reset through a synchronizer, so a transfer whose address phase ends less than three ``hclk`` cycles after edge E+1 can still end with ERROR. A later one is always taken. The timebase restarts at 0 as stated above, and ``req_ready`` rises in the cycle in which it reads 1, ready for a transfer.
+   Every core register clears: the queue and the lane empty, slots stop, the DAC outputs read 0 and ``req_ready`` is low from the assertion, and ``LATE_COUNT`` is 0. The registers that drive the SRAMs' pins have no asynchronous clear and take the reset by the second ``clk`` edge after the assertion, and every SRAM is disabled from the first, so that each SRAM access is made whole or not at all, wherever the assertion falls. The SRAMs keep their contents, so envelopes and state-table rows survive. A request taken five or more cycles before the reset has added its virtual-Z step to its qubit's offset, and one taken less than five cycles before it may or may not have added it. A bus access that reaches a core-side resource while the core is in reset ends with ERROR. An access that the core had not yet made when the reset came is dropped with ERROR, and one that it had made but not yet acknowledged also ends with ERROR, although its write stands. One that it had acknowledged before the reset can still end with OKAY, up to four ``hclk`` cycles after the assertion (plus the core reset's propagation delay), while the acknowledgement crosses to ``hclk``. An envelope write cut by a core reset can have reached some banks and not others, so software writes that word again after an ERROR. The bus side learns that the core has left reset through a synchronizer, so a transfer whose address phase ends less than three ``hclk`` cycles after edge E+1 can still end with ERROR. A later one is always taken. The timebase restarts at 0 as stated above, and ``req_ready`` rises in the cycle in which it reads 1, ready for a transfer.
 
 Fabric reset alone (``hresetn`` low)
    The AHB slave returns to idle with ``hreadyout`` high, and the core keeps playing and taking requests. An access that the core had already taken completes in the core. An access that it had not taken is dropped. The first transfer after the release (in the first ``hclk`` cycle after ``hresetn`` is sampled high) is taken, and it may wait a few cycles while the bridge finishes the old handshake.
