@@ -105,13 +105,18 @@ $(CLOCK_TREE_RUNS): clock-tree-%:
 	  openroad -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl > $(CLOCK_TREE_DIR)/$*.log 2>&1
 
 # A session passes only with its PASS line and its table. The summary gives the registers' insertion
-# delay and skew and the SRAM clock pins' arrivals of every session, nominal and in ns.
+# delay and skew and the SRAM clock pins' arrivals of every session, nominal and in ns, and fails where
+# a clock's register skew is over release 1.0's figure at that corner, the bound that the project keeps.
+CLOCK_SKEW_LIMITS ?= slow=0.48 typ=0.30 fast=0.21
+
 check-clock-tree: $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 	@mkdir -p $(CLOCK_TREE_DIR)
 	@rm -f $(foreach session,$(CLOCK_TREE_SESSIONS),$(CLOCK_TREE_DIR)/$(session).txt $(CLOCK_TREE_DIR)/$(session).log)
 	-@$(MAKE) --no-print-directory -k -j $(TARGETS_THREADS) $(CLOCK_TREE_RUNS)
-	@set -o pipefail; awk -v dir=$(CLOCK_TREE_DIR) -v sessions="$(CLOCK_TREE_SESSIONS)" 'BEGIN { \
+	@set -o pipefail; awk -v dir=$(CLOCK_TREE_DIR) -v sessions="$(CLOCK_TREE_SESSIONS)" -v limits="$(CLOCK_SKEW_LIMITS)" 'BEGIN { \
 	  count = split(sessions, session, " "); \
+	  pairs = split(limits, pair, " "); \
+	  for (i = 1; i <= pairs; i++) { split(pair[i], kv, "="); limit[kv[1]] = kv[2] } \
 	  for (i = 1; i <= count; i++) { \
 	    split(session[i], part, "_"); result = "no result"; \
 	    file = dir "/" session[i] ".log"; \
@@ -125,6 +130,8 @@ check-clock-tree: $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 	        rows++; registers = registers sprintf("%-6s %-6s %-5s %6d %7.3f %7.3f %7.3f %7.3f\n", \
 	          part[1], part[2], field[1], field[3], field[5], field[6], field[7], field[8]); \
 	        if (field[8] + 0 > worst[field[1]] + 0) { worst[field[1]] = field[8]; at[field[1]] = part[1] " " part[2] } \
+	        if (!(part[2] in limit)) over = over " " session[i] " " field[1] " (no skew limit for " part[2] ")"; \
+	        else if (field[8] + 0 > limit[part[2]] + 0) over = over " " session[i] " " field[1] " " field[8] " > " limit[part[2]]; \
 	      } else if (field[1] == "sram") { \
 	        pin = field[2]; gsub(/\\/, "", pin); sub(/\..*/, "", pin); \
 	        if (!(pin in column)) { column[pin] = ++columns; name[columns] = pin } \
@@ -146,8 +153,9 @@ check-clock-tree: $(SRAM_SLOW_VIEWS) $(SRAM_FAST_VIEWS)
 	  } \
 	  print ""; \
 	  if (failed != "") { print "FAIL clock tree:" failed; exit 1 } \
-	  printf "PASS clock tree: %d sessions, register skew at most %s ns on clk (%s) and %s ns on hclk (%s)\n", \
-	    count, worst["clk"], at["clk"], worst["hclk"], at["hclk"]; \
+	  if (over != "") { print "FAIL clock tree: register skew over its limit (ns):" over; exit 1 } \
+	  printf "PASS clock tree: %d sessions, register skew at most %s ns on clk (%s) and %s ns on hclk (%s), limits %s\n", \
+	    count, worst["clk"], at["clk"], worst["hclk"], at["hclk"], limits; \
 	}' 2>&1 | tee $(TARGETS_DIR)/clock_tree.log
 
 # RTL runs of the testbench across the timebase wrap and 2^23, and up to the top of LATE_COUNT,
@@ -292,6 +300,10 @@ selftest-clock-tree: $(SRAM_SLOW_VIEWS)
 	  CLOCK_TREE_SESSIONS=func_slow > $(SELFTEST_DIR)/sink_hidden.log 2>&1; then echo "selftest: the hidden sink was not found"; exit 1; fi
 	@grep -E '^FAIL clock tree: func_slow \(1 clock pins not reached from the clock ports, first u_allocator.free_fresh\[2\]_reg/CLK' \
 	  $(SELFTEST_DIR)/clock_tree.log
+	@if $(MAKE) --no-print-directory check-clock-tree TARGETS_DIR=$(SELFTEST_DIR) CLOCK_TREE_SESSIONS=func_slow \
+	  CLOCK_SKEW_LIMITS="slow=0.05 typ=0.30 fast=0.21" > $(SELFTEST_DIR)/skew_limit.log 2>&1; \
+	  then echo "selftest: register skew over a 0.05 ns limit was not found"; exit 1; fi
+	@grep -E '^FAIL clock tree: register skew over its limit \(ns\): func_slow clk [0-9.]+ > 0\.05' $(SELFTEST_DIR)/clock_tree.log
 
 # The long run must fail on a copy of timebase_wrap with one sample changed in the cycle in which
 # the timebase wraps (row 4600 of dac.hex, after the header line), and on its wall-clock limit.
