@@ -281,21 +281,27 @@ module req_buffer (
   );
 
   // The queue's pointers and counts drive its SRAM's pins, and so do the
-  // head and staging counts above, so they clear on a clk edge.
+  // head and staging counts above, so they clear on a clk edge. Each pointer
+  // loads only when it moves or while sram_rst_n is low, so that synthesis
+  // gives it a clock gate whose enable takes the reset in.
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n || queue_write) begin
+      write_pointer <= sram_rst_n ? write_pointer + 8'd1 : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n || queue_read) begin
+      read_pointer <= sram_rst_n ? read_pointer + 8'd1 : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!sram_rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       queue_count <= '0;
       read_pending <= 1'b0;
       read_captured <= 1'b0;
     end else begin
-      if (queue_write) begin
-        write_pointer <= write_pointer + 8'd1;
-      end
-      if (queue_read) begin
-        read_pointer <= read_pointer + 8'd1;
-      end
       queue_count <= queue_count + {8'd0, queue_write} - {8'd0, queue_read};
       read_pending <= queue_read;
       read_captured <= read_pending;
