@@ -112,7 +112,7 @@ $(BUILD)/3_2_scan.odb: $(HASH)/3_2_scan $(BUILD)/3_1_spares.odb
 	$(OPENROAD_PYTHON) flow/scan_stitch.py 2>&1 | tee $(LOGS)/3_2_scan.log
 
 $(HASH)/3_3_repair: $(HASH)/3_2_scan FORCE
-	$(call stage_hash,flow/repair.tcl flow/load.tcl $(SDC_FILES),FLOW_SDC SYNTH_DONT_USE,$(HASH)/3_2_scan)
+	$(call stage_hash,flow/repair.tcl flow/stage_balance.tcl flow/sample_stages.tcl flow/load.tcl $(SDC_FILES),FLOW_SDC STAGE_SETUP_MARGIN SYNTH_DONT_USE,$(HASH)/3_2_scan)
 $(BUILD)/3_3_repair.odb: $(HASH)/3_3_repair $(BUILD)/3_2_scan.odb
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/3_3_repair.log
 
@@ -135,10 +135,10 @@ timing: $(TIMING_REPORTS)
 place: $(BUILD)/3_4_place.odb timing check-floorplan
 
 # Clock tree, with setup and hold repair at both corners
-CTS_SETTINGS := FLOW_SDC SRAM_CLOCK_ADVANCE CLOCK_SLEW_LIMIT CTS_ROOT_BUFFER CTS_BUFFERS CTS_SINK_BUFFER CLOCK_REBUILD_LIMIT CLOCK_REBUILD_SPAN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+CTS_SETTINGS := FLOW_SDC STAGE_SETUP_MARGIN SRAM_CLOCK_ADVANCE CLOCK_SLEW_LIMIT CTS_ROOT_BUFFER CTS_BUFFERS CTS_SINK_BUFFER CLOCK_REBUILD_LIMIT CLOCK_REBUILD_SPAN CLOCK_REBUILD_GAP CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_BUFFER_DISTANCE REPAIR_DONT_USE HOLD_MARGIN TREE_CORNERS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_DRIVER CLOCK_BALANCE_SPARE_DRIVER CLOCK_BALANCE_STEP CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_REACH CLOCK_BALANCE_PASSES
 $(HASH)/4_1_cts: $(HASH)/3_4_place FORCE
-	$(call stage_hash,flow/cts.tcl flow/clock_pins.tcl flow/clock_balance.tcl flow/clock_rebuild.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),$(CTS_SETTINGS),$(HASH)/3_4_place)
+	$(call stage_hash,flow/cts.tcl flow/stage_balance.tcl flow/sample_stages.tcl flow/clock_pins.tcl flow/clock_balance.tcl flow/clock_rebuild.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),$(CTS_SETTINGS),$(HASH)/3_4_place)
 $(BUILD)/4_1_cts.odb: $(HASH)/4_1_cts $(BUILD)/3_4_place.odb
 	CORNERS="$(TREE_CORNERS)" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
@@ -163,7 +163,7 @@ $(BUILD)/5_3_route.odb: $(HASH)/5_3_route $(BUILD)/5_2_antenna.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_3_route.log
 
 # ECO: the last repair on the routed database, with its extracted parasitics
-ECO_SETTINGS := FLOW_SDC REPAIR_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW_LIMIT CTS_BUFFERS \
+ECO_SETTINGS := FLOW_SDC REPAIR_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_MACRO_CAP_LIMIT ECO_MACRO_BUFFER ECO_CLOCK_SLEW_LIMIT CTS_BUFFERS \
   ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS TREE_CORNERS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STEP CLOCK_BALANCE_TOLERANCE
 $(HASH)/5_4_eco: $(HASH)/5_3_route FORCE
 	$(call stage_hash,flow/eco.tcl flow/clock_pins.tcl flow/clock_balance.tcl flow/route_rounds.tcl flow/load.tcl flow/report.tcl $(SDC_FILES),$(ECO_SETTINGS),$(HASH)/5_3_route)

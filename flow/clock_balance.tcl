@@ -277,6 +277,27 @@ proc balance_gated_branches {root master driver_master prefix step_ns tolerance_
   return $::clock_balance_count
 }
 
+# A chain of count buffers in front of one register clock pin, placed at the register
+proc delay_clock_pin {block pin count master prefix} {
+  lassign [split $pin /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set clock_input [$inst findITerm $pin_name]
+  set net [$clock_input getNet]
+  $clock_input disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set name "${prefix}_$::clock_balance_count"
+    incr ::clock_balance_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  $clock_input connect $net
+}
+
 # Registers that arrive far ahead of the other registers of their tree get buffers of their own in
 # front of their clock pins. The tree builder hangs a few registers on the upper nodes of its H-tree
 # (u_req_buffer.req_ready_reg on a fourth-level node, 0.13 ns ahead of every leaf in run 020), and the
@@ -294,23 +315,7 @@ proc delay_early_registers {root master prefix step_ns} {
     set arrival [clock_pin_arrival $pin]
     if {$arrival < 0 || $median - $arrival <= 1.5 * $step_ns} continue
     set count [expr {int(($median - $arrival) / $step_ns)}]
-    lassign [split $pin /] inst_name pin_name
-    set inst [$block findInst $inst_name]
-    set clock_input [$inst findITerm $pin_name]
-    set net [$clock_input getNet]
-    $clock_input disconnect
-    for {set index 0} {$index < $count} {incr index} {
-      set name "${prefix}_$::clock_balance_count"
-      incr ::clock_balance_count
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      $buffer setLocation {*}[$inst getLocation]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block "${name}_clk"]
-      $net setSigType CLOCK
-      [$buffer findITerm X] connect $net
-    }
-    $clock_input connect $net
+    delay_clock_pin $block $pin $count $master $prefix
     incr added $count
     puts [format "Clock balance: %s at %.3f ns, %.3f ahead of the median of %s, through %d buffers" $pin $arrival \
       [expr {$median - $arrival}] [$root getName] $count]
@@ -345,4 +350,33 @@ proc correct_gated_branches {root master prefix step_ns tolerance_ns {gate_patte
     puts [format "Clock correction: %s off by %+.3f ns, %+d buffers" [$gate getName] $error $stages]
   }
   return $changed
+}
+
+# Registers of a gated branch that arrive far ahead of the branch's median get buffers of their own in
+# front of their clock pins, as delay_early_registers does for a tree. A rebuilt branch can leave a
+# leaf beside its driver for a few registers while its other leaves lie hundreds of um away: in the
+# trial build of run 024, two spare flip-flops beside the slot 0 region's spare gate came 0.14 ns
+# ahead of every other register in the shift mode. The caller brings
+# the arrivals up to date first, so that the routed stage can use extracted parasitics.
+proc delay_early_gated_registers {gate_pattern skip_pattern master prefix step_ns} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach gate [$block getInsts] {
+    if {![is_clock_gate $gate] || ![string match $gate_pattern [$gate getName]]} continue
+    if {[string match $skip_pattern [$gate getName]]} continue
+    set registers [gated_registers $gate]
+    if {[llength $registers] < 2 || ![timed $registers]} continue
+    set arrivals [lsort -real [lmap pin $registers { clock_pin_arrival $pin }]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    foreach pin $registers {
+      set arrival [clock_pin_arrival $pin]
+      if {$median - $arrival <= 1.5 * $step_ns} continue
+      set count [expr {int(($median - $arrival) / $step_ns)}]
+      delay_clock_pin $block $pin $count $master $prefix
+      incr added $count
+      puts [format "Clock balance: %s at %.3f ns, %.3f ahead of the median of %s, through %d buffers" $pin $arrival \
+        [expr {$median - $arrival}] [$gate getName] $count]
+    }
+  }
+  return $added
 }

@@ -1,14 +1,39 @@
-# Small gated branches built again as two levels of buffers
-
-# Groups of at most size pins, by halving along the wider side
-proc split_pins {points size} {
-  if {[llength $points] <= $size} {
+# Groups of at most size pins. Each cut keeps the fewest groups, ceil(n / size). Where the pins fall
+# apart along x or y with a gap of more than gap (database units) at a cut that keeps that count, the
+# widest such gap is cut, so that a cluster of pins at the core's edge does not share a leaf with pins
+# far away (run 023: four allocator registers at x = 30 um shared one 140 um away with four at x = 320).
+# Otherwise the points are halved along the wider side.
+proc split_pins {points size {gap 0}} {
+  set count [llength $points]
+  if {$count <= $size} {
     return [list $points]
   }
-  set sorted [lsort -integer -index [wider_side $points] $points]
-  set groups [expr {([llength $points] + $size - 1) / $size}]
-  set half [expr {$size * (($groups + 1) / 2)}]
-  return [concat [split_pins [lrange $sorted 0 $half-1] $size] [split_pins [lrange $sorted $half end] $size]]
+  set groups [expr {($count + $size - 1) / $size}]
+  set best_gap $gap
+  set best {}
+  if {$gap > 0} {
+    foreach axis {1 2} {
+      set sorted [lsort -integer -index $axis $points]
+      for {set left 1} {$left < $groups} {incr left} {
+        set first [expr {max(1, $count - $size * ($groups - $left))}]
+        set last [expr {min($count - 1, $size * $left)}]
+        for {set cut $first} {$cut <= $last} {incr cut} {
+          set step [expr {[lindex $sorted $cut $axis] - [lindex $sorted $cut-1 $axis]}]
+          if {$step > $best_gap} {
+            set best_gap $step
+            set best [list $sorted $cut]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $best]} {
+    lassign $best sorted cut
+  } else {
+    set sorted [lsort -integer -index [wider_side $points] $points]
+    set cut [expr {$size * (($groups + 1) / 2)}]
+  }
+  return [concat [split_pins [lrange $sorted 0 $cut-1] $size $gap] [split_pins [lrange $sorted $cut end] $size $gap]]
 }
 
 # Index of the wider side of the points' box: 1 for x, 2 for y
@@ -122,7 +147,7 @@ proc rebuild_gated_branches {gate_pattern limit driver_master leaf_master prefix
     # Each leaf serves at most eight pins. Groups wider than CLOCK_REBUILD_SPAN (half perimeter) are
     # halved again while the driver keeps at most eight leaves, so that fewer far pins need a slew
     # buffer of their own afterwards, a stage that the other pins of the branch lack.
-    set groups [split_pins $pins 8]
+    set groups [split_pins $pins 8 [expr {round($::env(CLOCK_REBUILD_GAP) * [$block getDbUnitsPerMicron])}]]
     if {[llength $groups] > 1} {
       set groups [split_wide_groups $groups [expr {round($::env(CLOCK_REBUILD_SPAN) * [$block getDbUnitsPerMicron])}] 8]
     }

@@ -114,6 +114,8 @@ delay_early_registers [[$block findBTerm clk] getNet] $::env(CLOCK_BALANCE_BUFFE
 foreach gate $slot_gates {
   delay_early_registers [[$gate findITerm GCLK] getNet] $::env(CLOCK_BALANCE_BUFFER) clkbal $::env(CLOCK_BALANCE_STEP)
 }
+update_arrivals
+delay_early_gated_registers * "g_slot*.u_clock_gate.*" $::env(CLOCK_BALANCE_BUFFER) clkbal $::env(CLOCK_BALANCE_STEP)
 detailed_placement
 estimate_parasitics -placement
 
@@ -217,6 +219,8 @@ report_corners 4_0_tree
 # Repair at both corners, setup first. The hold margin covers the step from placement
 # parasitics to extraction.
 repair_timing -setup -skip_last_gasp
+source $::env(FLOW_DIR)/stage_balance.tcl
+repair_stage_slack
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -43,6 +43,8 @@ foreach name $slot_gates {
   lappend corrected_gates {*}[correct_gated_branches [[[$block findInst $name] findITerm GCLK] getNet] \
     $::env(CLOCK_BALANCE_BUFFER) clkbal_eco $::env(CLOCK_BALANCE_STEP) $::env(CLOCK_BALANCE_TOLERANCE)]
 }
+report_worst_slack -max -digits 3
+delay_early_gated_registers * "g_slot*.u_clock_gate.*" $::env(CLOCK_BALANCE_BUFFER) clkbal_eco $::env(CLOCK_BALANCE_STEP)
 
 # Nets that the repair changes lose their extracted parasitics. With no estimate behind them the
 # resizer times them with wire-load models (EST-0027), that is with almost no wire: in run 013 it
@@ -61,6 +63,27 @@ report_corners 5_4_estimated
 # again brings; without them an SRAM data output's net (72.5 fF against 64) and an SRAM data
 # input's slew (0.599 ns against 0.595) came out just over sign-off's limits at the slow corner.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# repair_design leaves a net that a macro output drives over its margin: it cannot size the SRAM and
+# did not buffer g_bank[1]'s A_DOUT[37] net (64.3 fF against 64, loads 190 um from the pin) in a
+# trial build of run 024. Such a net gets a buffer at the pin, which then drives the long wire.
+set macro_buffers 0
+set cap_threshold [expr {$::env(ECO_MACRO_CAP_LIMIT) * 1e-12 * (1 - $::env(ECO_CAP_MARGIN) / 100.0)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [get_nets -of_objects [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    set capacitance [$net capacitance [sta::cmd_scene] max]
+    if {$capacitance <= $cap_threshold} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(ECO_MACRO_BUFFER) -net $net \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_macro_buffer_$macro_buffers
+    puts [format "ECO: %s/%s drives %.1f fF, buffered at the pin" [$inst getName] [[$iterm getMTerm] getName] \
+      [expr {$capacitance * 1e15}]]
+    incr macro_buffers
+  }
+}
 
 # The core reset's tree stays out of the setup repair. With test_mode free, the flow times its
 # recovery paths from the rst_n port through the test-mode mux at the functional period, which no

@@ -26,6 +26,10 @@ repair_timing -setup -skip_last_gasp
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
+# Every sample-path stage is brought to STAGE_SETUP_MARGIN of slack (flow/stage_balance.tcl)
+source $::env(FLOW_DIR)/stage_balance.tcl
+repair_stage_slack
+
 # Cells added here join the supplies by the grid's rules
 global_connect
 

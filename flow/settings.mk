@@ -90,6 +90,9 @@ export SHIFT_SDC ?= constraints/shift_clocks.sdc constraints/shift_case.sdc cons
   constraints/fabric_ports.sdc constraints/crossings.sdc constraints/scan_ports.sdc
 # The flow leaves test_mode and scan_en free, so that repair sees the scan enable net and the shift paths
 export FLOW_SDC ?= $(filter-out constraints/func_case.sdc,$(FUNC_SDC))
+# Setup slack (ns) that the stage balance pass of placement and tree repair aims for at every
+# sample-path stage register (flow/stage_balance.tcl)
+export STAGE_SETUP_MARGIN ?= 2.0
 
 # Clock tree, with the SRAM clocks ahead of their registers, then repair at both corners
 # The tree builder balances latency with chains of the root buffer, so a small one saves area and power
@@ -102,6 +105,8 @@ export CTS_SINK_BUFFER ?= sg13g2_buf_4
 export CLOCK_REBUILD_LIMIT ?= 64
 # Half perimeter (um) within which a rebuilt gated branch's leaf keeps its pins; 0 splits by count alone
 export CLOCK_REBUILD_SPAN ?= 160
+# Gap (um) along x or y across which a rebuilt gated branch's pins are cut into separate leaves first
+export CLOCK_REBUILD_GAP ?= 60
 export CTS_BUFFER_DISTANCE ?= 150
 export SRAM_CLOCK_ADVANCE ?= 0.75
 # Branch balancing after the tree: chain buffers, and a stronger one where a chain starts far from its gate
@@ -145,6 +150,9 @@ export ECO_HOLD_MARGIN ?= 0.06
 # Percent of slew and capacitance kept free by the routed ECO's electrical repair
 export ECO_SLEW_MARGIN ?= 5
 export ECO_CAP_MARGIN ?= 10
+# Macro output nets over ECO_CAP_MARGIN below this limit (pF; constraints/electrical.sdc) get a buffer
+export ECO_MACRO_CAP_LIMIT ?= 0.064
+export ECO_MACRO_BUFFER ?= sg13g2_buf_4
 # At the slow corner with the routed wires, about 140 ps at the typical one
 export ECO_CLOCK_SLEW_LIMIT ?= 0.2
 

@@ -65,18 +65,10 @@ proc check {} {
   }
   puts "parasitics: $parasitics_note"
 
-  # Stages by the registers that they load. Phase takes the accumulator and the
-  # four phase-address copies, table the sine_table outputs, multiply the
-  # carry-save words, product the carry-propagate result. The combiner's first
-  # register stage is the sum, its second the DAC output.
-  set stages {
-    phase    {^g_slot\[[0-9]+\]\.u_slot\.(accumulator|table_index|table_negative)\[[0-9]+\]_reg$}
-    table    {^g_slot\[[0-9]+\]\.u_slot\.lookup\[[0-9]+\]\.u_sine_table\.value\[[0-9]+\]_reg$}
-    multiply {^g_slot\[[0-9]+\]\.u_slot\.(sum_word|carry_word|top_negative)\[[0-9]+\]_reg$}
-    product  {^g_slot\[[0-9]+\]\.u_slot\.product\[[0-9]+\]_reg$}
-    sum      {^u_combiner\.output_channel\[[0-9]+\]\.(sum_high|carry_high|low_carry)(\[[0-9]+\])?_reg$}
-    output   {^u_combiner\.dac\[[0-9]+\]_reg$}
-  }
+  # Stages by the registers that they load, shared with the flow's stage margin
+  set stage_file [expr {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" ? "$::env(FLOW_DIR)/sample_stages.tcl" : "flow/sample_stages.tcl"}]
+  source [readable $stage_file]
+  set stages $::sample_stages
   array set endpoints {}
   foreach cell [get_cells *] {
     set name [string map {\\ ""} [get_full_name $cell]]
