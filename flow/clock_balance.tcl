@@ -356,8 +356,9 @@ proc correct_gated_branches {root master prefix step_ns tolerance_ns {gate_patte
 # front of their clock pins, as delay_early_registers does for a tree. A rebuilt branch can leave a
 # leaf beside its driver for a few registers while its other leaves lie hundreds of um away: in the
 # trial build of run 024, two spare flip-flops beside the slot 0 region's spare gate came 0.14 ns
-# ahead of every other register in the shift mode. The caller brings
-# the arrivals up to date first, so that the routed stage can use extracted parasitics.
+# ahead of every other register in the shift mode. The routed ECO runs it on extracted arrivals, which
+# its caller brings up to date first. At the tree stage, on placement estimates, the same pair read
+# 0.87 ns ahead and took eight buffers, which left them 0.36 ns after the branch once routed.
 proc delay_early_gated_registers {gate_pattern skip_pattern master prefix step_ns} {
   set block [ord::get_db_block]
   set added 0

@@ -114,8 +114,6 @@ delay_early_registers [[$block findBTerm clk] getNet] $::env(CLOCK_BALANCE_BUFFE
 foreach gate $slot_gates {
   delay_early_registers [[$gate findITerm GCLK] getNet] $::env(CLOCK_BALANCE_BUFFER) clkbal $::env(CLOCK_BALANCE_STEP)
 }
-update_arrivals
-delay_early_gated_registers * "g_slot*.u_clock_gate.*" $::env(CLOCK_BALANCE_BUFFER) clkbal $::env(CLOCK_BALANCE_STEP)
 detailed_placement
 estimate_parasitics -placement
 
