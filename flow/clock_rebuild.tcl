@@ -147,7 +147,12 @@ proc rebuild_gated_branches {gate_pattern limit driver_master leaf_master prefix
     # Each leaf serves at most eight pins. Groups wider than CLOCK_REBUILD_SPAN (half perimeter) are
     # halved again while the driver keeps at most eight leaves, so that fewer far pins need a slew
     # buffer of their own afterwards, a stage that the other pins of the branch lack.
-    set groups [split_pins $pins 8 [expr {round($::env(CLOCK_REBUILD_GAP) * [$block getDbUnitsPerMicron])}]]
+    # A spare gate's branch spans its whole region, with pairs of spare flip-flops hundreds of um
+    # apart. Cut at its gaps, it put the pair beside the slot 0 region's gate on a leaf of its own
+    # and the far pairs on leaves at the end of long wires: 0.23 ns of shift-mode skew at the fast
+    # corner in run 024's third build, against 0.21. Spare branches are split by count alone.
+    set gap [expr {[string match "spare_*" [$gate getName]] ? 0 : round($::env(CLOCK_REBUILD_GAP) * [$block getDbUnitsPerMicron])}]
+    set groups [split_pins $pins 8 $gap]
     if {[llength $groups] > 1} {
       set groups [split_wide_groups $groups [expr {round($::env(CLOCK_REBUILD_SPAN) * [$block getDbUnitsPerMicron])}] 8]
     }
