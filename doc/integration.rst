@@ -1,7 +1,7 @@
 Integrating dds_line
 ====================
 
-``dds_line`` is one drive line's digital back end, hardened as a flat macro in IHP SG13G2, and the chip places four of them beside the sequencer. The hand-off views are the GDS (with the kit's cell and SRAM layouts merged in), the abstract LEF, Liberty views per mode at the slow, typical and fast corners, the netlist with and without supply pins, SPEF and the SDC of each mode and corner. Release 1.2 (commit e9aeb76, run 022) added spare cells and changed the clock tree. The power, clock, timing, chain and sign-off figures below are run 022's. The antenna figures of the pins are from run 017, the release 1.1 build of commit ee30cf2, as the text says; they were not taken again on run 022. The outline, the pins and the function are those of release 1.0 (run 014, commit 5377d7d), whose DEF and LEF give the geometry below. What the ports do cycle by cycle is stated in the interface specification ("Interface of dds_line"), and how the block works in the specification.
+``dds_line`` is one drive line's digital back end, hardened as a flat macro in IHP SG13G2, and the chip places four of them beside the sequencer. The hand-off views are the GDS (with the kit's cell and SRAM layouts merged in), the abstract LEF, Liberty views per mode at the slow, typical and fast corners, the netlist with and without supply pins, SPEF and the SDC of each mode and corner. The power, clock, timing, chain and sign-off figures below are run 024's, the build of commit 44ce5e6, which is not a release (release 1.2 is commit e9aeb76, run 022). The antenna figures of the pins are from run 017, the release 1.1 build of commit ee30cf2, as the text says; they were not taken again. The outline, the pins and the function are those of release 1.0 (run 014, commit 5377d7d), whose DEF and LEF give the geometry below. What the ports do cycle by cycle is stated in the interface specification ("Interface of dds_line"), and how the block works in the specification.
 
 Outline and pins
 ----------------
@@ -92,12 +92,12 @@ The chip feeds the block through its own TopMetal2 straps, which must cross the 
 
 The chip's grid has not been drawn yet, so this pitch is an assumption that the chip has to confirm. A coarser grid, or straps that miss some of the block's straps, raises the block's drop above the figure below, which holds for these positions only.
 
-At full load (the workload's load window) a line takes 79.87 mW at the typical corner, 23.03 mW of it in the SRAMs (run 022 sign-off, release 1.2; 79.42 mW in release 1.1, 85.96 mW in release 1.0). That is about 67 mA per line at 1.20 V, or 319 mW for the four lines. At idle a line takes 6.79 mW (sign-off's idle-window run on run 022's record build).
+At full load (the workload's load window) a line takes 78.95 mW at the typical corner, 21.94 mW of it in the SRAMs (run 024 sign-off). That is about 66 mA per line at 1.20 V, or 316 mW for the four lines. At idle a line takes 6.86 mW, SRAMs included mW (sign-off's idle-window run on run 024's build).
 
 Clocks and port timing
 ----------------------
 
-``clk`` (7.5 ns) and ``hclk`` (20 ns) are asynchronous to each other, and both run at 40 ns in the shift mode. The insertion delays below are nominal, without OCV derates, and come from the final database with sign-off's extracted parasitics (the specification, "Clock tree", and ``make check-clock-tree`` on run 022's record build). The ``func`` and ``shift`` modes give the same figures, except that in the shift mode the spare flip-flops are clocked too and the slow corner's latest ``clk`` register arrives at 3.386 ns (skew 0.341 ns). The SRAM clock pins are placed 0.75 ns early on purpose and are left out of the register figures. The figures count from an ideal edge at sign-off's ``sg13g2_buf_4`` driver on the clock port, so they include that driver's delay into the port's net: about 0.12 ns for ``clk`` and 0.04 ns for ``hclk`` at the slow corner, 0.06 and 0.02 ns at the typical one and 0.03 and 0.01 ns at the fast one (arrival at the first clock buffers with and without the driver, on run 013's final database with the typical-corner SPEF of the later final stage). The chip's own driver takes its place, and the Liberty views leave it out.
+``clk`` (7.5 ns) and ``hclk`` (20 ns) are asynchronous to each other, and both run at 40 ns in the shift mode. The insertion delays below are nominal, without OCV derates, and come from the final database with sign-off's extracted parasitics (the specification, "Clock tree", and ``make check-clock-tree`` on run 024's build). The table gives the ``func`` mode. In the shift mode the spare flip-flops are clocked too, and the fast corner's latest ``clk`` register then arrives at 1.382 ns (skew 0.177 ns); the other figures are the same. The SRAM clock pins are placed 0.75 ns early on purpose and are left out of the register figures. The figures count from an ideal edge at sign-off's ``sg13g2_buf_4`` driver on the clock port, so they include that driver's delay into the port's net: about 0.12 ns for ``clk`` and 0.04 ns for ``hclk`` at the slow corner, 0.06 and 0.02 ns at the typical one and 0.03 and 0.01 ns at the fast one (arrival at the first clock buffers with and without the driver, on run 013's final database with the typical-corner SPEF of the later final stage). The chip's own driver takes its place, and the Liberty views leave it out.
 
 .. list-table::
    :header-rows: 1
@@ -109,25 +109,25 @@ Clocks and port timing
      - ``hclk`` registers min / mean / max (ns)
      - ``hclk`` skew (ns)
    * - slow (1.08 V, 125 C)
-     - 3.045 / 3.205 / 3.370
-     - 0.325
-     - 2.362 to 2.604
-     - 0.784 / 0.857 / 0.888
-     - 0.103
+     - 3.036 / 3.175 / 3.411
+     - 0.375
+     - 1.975 to 2.912
+     - 0.787 / 0.849 / 0.896
+     - 0.109
    * - typical (1.20 V, 25 C)
-     - 1.872 / 1.961 / 2.069
-     - 0.197
-     - 1.451 to 1.582
-     - 0.488 / 0.532 / 0.551
+     - 1.852 / 1.944 / 2.094
+     - 0.242
+     - 1.208 to 1.767
+     - 0.489 / 0.527 / 0.551
      - 0.063
    * - fast (1.32 V, -40 C)
-     - 1.211 / 1.273 / 1.347
-     - 0.136
-     - 0.939 to 1.011
-     - 0.324 / 0.351 / 0.363
-     - 0.039
+     - 1.207 / 1.262 / 1.353
+     - 0.145
+     - 0.786 to 1.141
+     - 0.324 / 0.348 / 0.367
+     - 0.043
 
-The port budgets of the interface specification ("Ports") count from the mean clock arrival at the block's registers, not from the clock pin. For example, at the slow corner a ``clk`` edge reaches the block's registers on average 3.205 ns after it reaches the ``clk`` pin (run 022). A request input may change from that mean arrival until 3.0 ns after it and must then hold until the next edge's mean arrival. The minimum budget of every port is 0 ns, so no input may change before the mean arrival. The chip's tree must therefore deliver the sequencer's and the DAC's clocks aligned with the mean arrival at every corner. The four lines have the same insertion delay because they are the same macro.
+The port budgets of the interface specification ("Ports") count from the mean clock arrival at the block's registers, not from the clock pin. For example, at the slow corner a ``clk`` edge reaches the block's registers on average 3.175 ns after it reaches the ``clk`` pin. A request input may change from that mean arrival until 3.0 ns after it and must then hold until the next edge's mean arrival. The minimum budget of every port is 0 ns, so no input may change before the mean arrival. The chip's tree must therefore deliver the sequencer's and the DAC's clocks aligned with the mean arrival at every corner. The four lines have the same insertion delay because they are the same macro.
 
 Resets
 ------
@@ -139,7 +139,7 @@ Resets
 Scan
 ----
 
-In the shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz (40 ns), and each chain shifts one bit per rising edge of its clock from ``scan_in[c]`` to ``scan_out[c]``. No chain inverts its data. In the functional mode both controls are 0. The lengths below are the chains traced in the hand-off netlist by the scan shift simulation of run 014, in which 64 bits passed through every chain, and again on run 017.
+In the shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz (40 ns), and each chain shifts one bit per rising edge of its clock from ``scan_in[c]`` to ``scan_out[c]``. No chain inverts its data. In the functional mode both controls are 0. The lengths below are the chains traced in the hand-off netlist by the scan shift simulation of run 024, in which 64 bits passed through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -149,35 +149,35 @@ In the shift mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 25 MHz
      - Flops
      - Input
      - Output
-   * - 0 to 5
+   * - 0 to 2, 4 and 5
      - ``clk``
-     - 716 each
-     - ``scan_in[0]`` to ``scan_in[5]``
-     - ``scan_out[0]`` to ``scan_out[5]``
-   * - 6
+     - 732 each
+     - ``scan_in[c]``
+     - ``scan_out[c]``
+   * - 3 and 6
      - ``clk``
-     - 717
-     - ``scan_in[6]``
-     - ``scan_out[6]``
+     - 733 each
+     - ``scan_in[3]``, ``scan_in[6]``
+     - ``scan_out[3]``, ``scan_out[6]``
    * - 7
      - ``hclk``
-     - 148
+     - 152
      - ``scan_in[7]``
      - ``scan_out[7]``
 
-The chains hold 5,161 flops, which is every flop of the block. The scan ports are timed from the mean arrival of their chain's clock, at 16 ns on both sides in the shift mode and at 3.0 ns in the functional mode, where the chains hold still.
+The chains hold 5,278 flops, which is every flop of the block, 116 of them spare flip-flops. The scan ports are timed from the mean arrival of their chain's clock, at 16 ns on both sides in the shift mode and at 3.0 ns in the functional mode, where the chains hold still.
 
 Spare cells
 -----------
 
-From release 1.2 on, the block carries 60 clusters of spare cells for late fixes, placed over the whole core so that every logic cell lies within 150 um of one (``doc/specification.rst``, Spare cells). The hand-off gives them in ``dds_line_spares.tsv``, one row for each cell: its instance, cell type, place (the lower left corner in um, with its orientation), cluster and region. The spares are ordinary cells of the netlist, so the chip's LVS and equivalence see them as they are. Their logic inputs are tied and their outputs float, the spare flip-flops sit on the scan chains, and their clock gates have the enable tied low, so they draw only leakage and the clock of 13 gate pins. The chip must leave them as they are. In release 1.2 (run 022) the chains hold 5,281 flip-flops, 120 of them spares: chains 0 to 6 take 732 or 733 each and chain 7 takes 152, where the table above gives release 1.1's.
+The block carries 58 clusters of spare cells for late fixes, placed over the whole core so that every logic cell lies within 150 um of one (``doc/specification.rst``, Spare cells). The hand-off gives them in ``dds_line_spares.tsv``, one row for each cell: its instance, cell type, place (the lower left corner in um, with its orientation), cluster and region. The spares are ordinary cells of the netlist, so the chip's LVS and equivalence see them as they are. Their logic inputs are tied and their outputs float, the spare flip-flops sit on the scan chains, and their clock gates have the enable tied low, so they draw only leakage and the clock of 13 gate pins. The chip must leave them as they are.
 
-A fault that is found in the block after the chip's base masks are made is fixed in the block's own repository, as a metal-only change on the released routed database. The fix is written as an RTL patch and a script that connects spare pins and disconnects others. The block's ECO path routes the changed nets in metal, proves the changed netlist equal to the patched RTL and signs it off with the release's limits. It delivers a new GDS, netlist, SPEF and views, and lists the metal and via layers that changed, which are the masks that the fix costs. The outline, pins, base layers and every layer that the fix does not touch stay as released, so the chip takes the new views in place of the old ones and checks the changed masks again. A fix that needs a state bit uses a spare flip-flop of its region, which is already on a scan chain and on the region's reset, and opens the region's spare clock gate by tying its enable high; that clocks the region's other spare flip-flops too, which hold their reset value. The two drills of run 022 show the path: a few gates of the configuration registers, and a new read/write flag on a spare flip-flop.
+A fault that is found in the block after the chip's base masks are made is fixed in the block's own repository, as a metal-only change on the released routed database. The fix is written as an RTL patch and a script that connects spare pins and disconnects others. The block's ECO path routes the changed nets in metal, proves the changed netlist equal to the patched RTL and signs it off with the release's limits. It delivers a new GDS, netlist, SPEF and views, and lists the metal and via layers that changed, which are the masks that the fix costs. The outline, pins, base layers and every layer that the fix does not touch stay as released, so the chip takes the new views in place of the old ones and checks the changed masks again. A fix that needs a state bit uses a spare flip-flop of its region, which is already on a scan chain and on the region's reset, and opens the region's spare clock gate by tying its enable high; that clocks the region's other spare flip-flops too, which hold their reset value. The two drills show the path (run 023, on that run's layout): a few gates of the configuration registers, and a new read/write flag on a spare flip-flop.
 
 What the chip adds and checks
 -----------------------------
 
-Run 022's sign-off passed DRC with the kit's main rules, LVS, antennas and static IR drop. These items are left to the chip:
+Run 024's sign-off passed DRC with the kit's main rules, LVS, antennas and static IR drop. These items are left to the chip:
 
 .. list-table::
    :header-rows: 1
@@ -187,16 +187,16 @@ Run 022's sign-off passed DRC with the kit's main rules, LVS, antennas and stati
      - What the chip must do
    * - Metal and active fill, density rules
      - The block places filler cells but draws no fill, and the kit's density rules were not run.
-     - Fill the block's area with the chip and check density over the whole die. Fill adds coupling capacitance that the block's SPEF does not contain, and the block keeps +0.123 ns of setup and +0.046 ns of fast-corner hold (run 022), so it must be timed again with parasitics extracted after fill.
+     - Fill the block's area with the chip and check density over the whole die. Fill adds coupling capacitance that the block's SPEF does not contain, and the block keeps +0.209 ns of setup and +0.046 ns of fast-corner hold, so it must be timed again with parasitics extracted after fill.
    * - IHP's extra DRC rules
-     - Left out of run 022's sign-off, as at a release above 10,000 cells. A separate DRC run with them passed 862 KLayout rules on the GDS of run 022's record build, whose DEF and netlist are those of the release.
+     - Left out of run 024's sign-off, as above 10,000 cells. A separate DRC run with them passed 862 KLayout rules on run 024's GDS.
      - Run them on the chip.
    * - SRAM macros
      - The four kit SRAMs are black boxes in the block's DRC and LVS. The GDS contains the kit's SRAM layouts.
      - Check the SRAMs as the kit prescribes. A chip DRC on the merged layout sees their insides for the first time.
    * - Static IR drop
-     - 0.099% on VDD and 0.104% on VSS at full load, fed at the 147 modelled crossings per net (run 022 sign-off).
-     - The drops of the two levels add. The block uses about 0.11% of the specification's 2% per rail, so the chip's grid may use the remaining 1.89% on VSS and 1.90% on VDD, provided it feeds the block at the assumed crossings or denser.
+     - 0.088% on VDD and 0.089% on VSS at full load, fed at the 147 modelled crossings per net (run 024 sign-off).
+     - The drops of the two levels add. The block uses about 0.09% of the specification's 2% per rail, so the chip's grid may use the remaining 1.91% on each rail, provided it feeds the block at the assumed crossings or denser.
    * - Clock balance
      - Insertion delays as in the table above.
      - Balance the four lines against the sequencer and the DAC so that the port budgets hold at every corner.

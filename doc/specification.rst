@@ -126,6 +126,8 @@ Cycle numbers below count from the allocator's grant decision in cycle g. The gr
 
 The earliest start is therefore T = g + 14. An immediate request has its stamp 20 cycles after the cycle in which the allocator first sees it, which leaves six cycles for grant spacing and slot hand-off. The latency from the handshake to the first sample is the immediate stamp offset, 21 cycles, whatever the pipeline does in between.
 
+The requirements ask for the worst setup slacks of the sample path's logic stages, SRAM reads aside, to lie within 1.5 ns of each other. The combiner's first stage keeps 2.8 to 3.3 ns at the slow corner wherever the placer puts the combiner, while the slots' multiply and phase stages have wide select nets that the resizer leaves on chains of small buffers when no path fails. The flow's stage balance pass therefore repairs setup once more after placement and after the tree with 2.0 ns (``STAGE_SETUP_MARGIN``) of extra setup uncertainty on the clock pins of every stage register (``flow/stage_balance.tcl``; the stages' registers are listed in ``flow/sample_stages.tcl``), so that no stage ends with less than about that much slack. ``make check-stage-spread`` measures the spread on the final database with sign-off's slow-corner parasitics.
+
 The state table has one port. A request reads it in g+1 and writes it back in g+4. Each request needs two port cycles, so adjacent grants are never made. A grant in g+3 reads in g+4, and the write-back of the earlier request then slips to g+5. Reads are never adjacent, so one write buffer entry is enough. A request's read misses the write-back of the request granted two or three cycles before it (at most one of them exists), so its offset update forwards that request's new offset when the qubits match, and never an older one.
 
 The bus gets the port in a cycle in which there is no read and no write-back, and only when no request on the same qubit is between its read and its write-back. The bus never delays a grant.
@@ -294,7 +296,7 @@ The SRAM clocks are the one planned exception. The SRAM inputs need about 0.75 n
 
 The tree builder balances the gated branches against the free-running tree with chains of delay buffers whose length it takes from its own delay estimates. In run 011 this left 1.02 ns of register skew at the slow corner, against the design's 0.45 ns. The slot branches arrived 0.4 ns early (2.30 to 2.73 ns against 2.72 to 3.07 ns), because their deep subtrees start from gates at the middle of the core, and ten inferred gates that hang on deep leaves came 0.25 to 0.4 ns late (up to 3.31 ns). This was a fault of the tree, not the design. The flow now times the built tree and hangs every gate that is off by more than 60 ps again (``flow/clock_balance.tcl``), from the nearest free-running node that gives the wanted arrival with a whole number of buffers. Chains that start more than 50 um from their gate begin with a stronger buffer at the node, so that the wire to the gate loads the chain and not the tree. Three rounds of correction from the timed arrivals follow, adding or removing buffers next to the gate.
 
-The clock network was the largest part of the power that the function does not fix. In release 1.0 it drew 17.0 mW of 85.5 mW at full load and 3.9 of 7.8 mW at idle (``runs/015-power-split.rst``), because the tree builder sized 1,054 of its 1,792 cells as ``sg13g2_buf_8`` and gave each small gated net an H-tree whose last buffers drove five or six pins. Since release 1.1 the tree builder gets only ``sg13g2_buf_2`` and ``sg13g2_buf_4``, with ``sg13g2_buf_4`` leaves of up to eight registers within 80 um, trunk buffers every 150 um and no dummy loads. Every gated branch of up to 64 pins is then built again as one ``sg13g2_buf_8`` beside its gate, which keeps the weak gate off long wires, and one ``sg13g2_buf_4`` for every eight pins, grouped by halving the pins along the wider side of their box (``flow/clock_rebuild.tcl``). The slot branches and the few larger inferred branches keep the builder's tree. Slow clock pins get their own buffer before the balance, and the balance runs a second time inside each slot branch, with the slot's own registers as the target, for the gates nested there (design review P1 to P4).
+The clock network was the largest part of the power that the function does not fix. In release 1.0 it drew 17.0 mW of 85.5 mW at full load and 3.9 of 7.8 mW at idle (``runs/015-power-split.rst``), because the tree builder sized 1,054 of its 1,792 cells as ``sg13g2_buf_8`` and gave each small gated net an H-tree whose last buffers drove five or six pins. Since release 1.1 the tree builder gets only ``sg13g2_buf_2`` and ``sg13g2_buf_4``, with ``sg13g2_buf_4`` leaves of up to eight registers within 80 um, trunk buffers every 150 um and no dummy loads. Every gated branch of up to 64 pins is then built again as one ``sg13g2_buf_8`` beside its gate, which keeps the weak gate off long wires, and one ``sg13g2_buf_4`` for every eight pins, grouped by cutting the pins first where they fall apart by more than 60 um along x or y (``CLOCK_REBUILD_GAP``) at a cut that keeps the fewest leaves, and otherwise by halving them along the wider side of their box (``flow/clock_rebuild.tcl``). The gap rule keeps a cluster of registers at the core's edge off a leaf whose other pins lie 300 um away, which had given the farthest of them a slow-pin buffer and put it 0.34 ns after its branch (run 023). A spare gate's branch spans its whole region with pairs of flip-flops hundreds of um apart, so it is split by count alone. The slot branches and the few larger inferred branches keep the builder's tree. Slow clock pins get their own buffer before the balance, and the balance runs a second time inside each slot branch, with the slot's own registers as the target, for the gates nested there (design review P1 to P4).
 
 With the timed balance the branch means lay within 45 ps of each other at the slow corner (2.875 to 2.920 ns) and the register skew was 0.48 ns, against 1.02 ns before (runs 012 to 014). The tree of release 1.1 is balanced on placement estimates in the same way, but its routed free-running trunks came out 0.15 to 0.29 ns slower than the gated branches, which gave 0.574 ns of skew. The ECO therefore times the routed tree with its extracted parasitics and hangs the gates again by the same rule before its repairs (design review P5, ``runs/016-clock-tree-trials.rst``). In run 017 it corrected 41 gates, and the register skew is 0.40 ns at the slow corner. The price is a deeper tree, 0.28 ns more mean insertion delay than release 1.0 at the slow corner, and 93 chain buffers against 26. The hand-off insertion delays, nominal and without OCV derates, on run 017's final database with sign-off's extracted parasitics (func and shift are the same):
 
@@ -322,9 +324,9 @@ With the timed balance the branch means lay within 45 ps of each other at the sl
      - 0.929 to 1.153
      - 0.323 / 0.350 / 0.361
 
-Release 1.2's spare cells brought the skew back up, to 0.505 ns at the slow corner in run 020 (0.600 ns in the shift mode, where the spare flip-flops are clocked). Run 021 traced it to three things. The tree builder hangs a few registers on upper nodes of its H-tree, and ``u_req_buffer.req_ready_reg`` arrived 0.11 ns ahead of every free-running leaf, which also pulled the middle that the gated branches are balanced to early. Registers that got a slow-pin buffer of their own after the balance arrived 0.17 ns after their neighbours. And a few registers in each slot branch came 0.2 ns ahead of the slot's median. Since release 1.2 the tree stage therefore gives every register more than 0.15 ns ahead of its tree's median (the free-running tree and each slot branch) one buffer for each whole 0.1 ns step in front of its clock pin, before the balance; repeats the slow-pin buffering until no pin is over the limit, also before the balance; and halves the widest leaf group of a rebuilt gated branch while it spans more than 160 um (``CLOCK_REBUILD_SPAN``) and its driver has fewer than eight leaves. On run 021's trial build the register skew fell to 0.336 / 0.222 / 0.162 ns, the same in both modes.
+Release 1.2's spare cells brought the skew back up, to 0.505 ns at the slow corner in run 020 (0.600 ns in the shift mode, where the spare flip-flops are clocked). Run 021 traced it to three things. The tree builder hangs a few registers on upper nodes of its H-tree, and ``u_req_buffer.req_ready_reg`` arrived 0.11 ns ahead of every free-running leaf, which also pulled the middle that the gated branches are balanced to early. Registers that got a slow-pin buffer of their own after the balance arrived 0.17 ns after their neighbours. And a few registers in each slot branch came 0.2 ns ahead of the slot's median. Since release 1.2 the tree stage therefore gives every register more than 0.15 ns ahead of its tree's median (the free-running tree and each slot branch) one buffer for each whole 0.1 ns step in front of its clock pin, before the balance; repeats the slow-pin buffering until no pin is over the limit, also before the balance; and halves the widest leaf group of a rebuilt gated branch while it spans more than 160 um (``CLOCK_REBUILD_SPAN``) and its driver has fewer than eight leaves. The routed ECO, after it hangs the gates again, gives every register more than 0.15 ns ahead of its own gated branch's median the same buffers, on the extracted arrivals: a rebuilt branch that spans a region, as a spare gate's does, can have a leaf beside its driver while its other leaves lie hundreds of um away (run 024).
 
-``make check-clock-tree`` gives the insertion delay and skew of every branch in each mode and at each corner, on the final database with sign-off's extracted parasitics, and fails when it cannot read a corner, a mode or a branch. These insertion delays are a hand-off figure, since the chip's tree has to balance the four lines against the sequencer and the DAC.
+``make check-clock-tree`` gives the insertion delay and skew of every branch in each mode and at each corner, on the final database with sign-off's extracted parasitics, and fails when it cannot read a corner, a mode or a branch, and when a clock's register skew in either mode is over release 1.0's 0.48 / 0.30 / 0.21 ns at the slow, typical and fast corner (``CLOCK_SKEW_LIMITS``). These insertion delays are a hand-off figure, since the chip's tree has to balance the four lines against the sequencer and the DAC.
 
 The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, which are the block's supply pins. Metal5 also crosses the SRAM supply pins on Metal4. TopMetal2 belongs to the chip. Signals route on Metal2 to Metal5.
 
@@ -376,7 +378,7 @@ Once the chip's base masks are made, a fault found in the RTL can only be fixed 
 
 A cell is named ``spare_CLUSTER_ROLE``. Every logic input is tied, to ``tie_high`` for the second inputs of the NAND gates and the OAI gate's ``B1`` and to a ``tie_low`` for the rest, with at most seven inputs on a tie cell, below the kit's fanout limit of 8. No spare output drives anything. The logic cells and the ties are marked do-not-touch, so that the resizer and the routed ECO neither use, resize nor remove them. Because global_connect skips such cells, the spare stage joins their supplies itself. The flip-flops and the gates stay free, since the tree builder cannot reconnect a do-not-touch cell.
 
-The clusters sit on a lattice of diamonds whose corners touch, so that every logic cell lies within 145 um (Manhattan) of a cluster's centre, against the 150 um that the targets allow, and legalization and the later buffers have the rest. The lattice is shifted for the fewest clusters over the logic. A cluster keeps 45 um from the west and east edges, where the pins are, and 15 um from every macro, 5 um more than the halo, so that legalization cannot push it into either. Each region (the timebase, the request buffer, the allocator, phase restore, each of the four slots, the combiner, each envelope bank, the configuration registers and the ``hclk`` side of the bus) gets the cluster nearest to the median of its flip-flops, named after the region, and the other clusters are named ``gridNN`` and belong to the region of their nearest flip-flop. Release 1.2 has 60 clusters of 16,948 um2, 2.4% of release 1.1's 701,177 um2 of cells, where the targets ask for at least 1.5%.
+The clusters sit on a lattice of diamonds whose corners touch, so that every logic cell lies within 145 um (Manhattan) of a cluster's centre, against the 150 um that the targets allow, and legalization and the later buffers have the rest. The lattice is shifted for the fewest clusters over the logic. A cluster keeps 45 um from the west and east edges, where the pins are, and 15 um from every macro, 5 um more than the halo, so that legalization cannot push it into either. Each region (the timebase, the request buffer, the allocator, phase restore, each of the four slots, the combiner, each envelope bank, the configuration registers and the ``hclk`` side of the bus) gets the cluster nearest to the median of its flip-flops, named after the region, and the other clusters are named ``gridNN`` and belong to the region of their nearest flip-flop. The number of clusters therefore follows the placement; the README gives the present build's count and area against the 1.5% of release 1.1's 701,177 um2 of cells that the targets ask for.
 
 The requirements ask for full scan, so a spare flip-flop that a fix puts to use must already be on a chain. The spare flip-flops are stitched into the chains of their clock with the other registers, with ``D`` tied low and ``RESET_B`` on their region's reset (``core_rst_n``, or ``hresetn`` on the ``hclk`` side). They are clocked through a spare clock gate whose enable is tied low and whose test enable is ``test_mode``, as for the design's own gates, so they are off in functional mode and shift with the rest. The gate's clock comes from the free-running tree and so costs power at idle. One gate for each cluster would put 60 more gate pins on the free-running tree. One gate for each region puts 13 there, and the gated branch behind it is quiet until a fix turns it on. We chose one gate for each region, in the region's own cluster. A fix that uses a spare flip-flop ties its region's gate enable high in metal, which clocks every spare flip-flop of the region, or moves the flop's clock pin to the branch that it needs.
 

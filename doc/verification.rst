@@ -85,7 +85,7 @@ Most of each run across 2^24 or 2^23 is one quiet stretch, which the bench check
 Coverage and mutants
 --------------------
 
-On the RTL with the memory reset, sign-off's mutant check caught 28 of 30 mutants over all modules and 17 of 20 in control logic, with one more proved equivalent (run 023). Its coverage check gave 100% of lines and 99.53% of branches. The two branches left are the test-mode arms of ``reset_sync``, which only the scan shift simulation of the netlist drives. The survivors of both draws are:
+On the RTL with the memory reset, sign-off's mutant check caught 28 of 30 mutants over all modules and 17 of 20 in control logic, with one more proved equivalent (run 024). Its coverage check gave 100% of lines and 99.53% of branches. The two branches left are the test-mode arms of ``reset_sync``, which only the scan shift simulation of the netlist drives. The survivors of both draws are:
 
 .. list-table::
    :header-rows: 1

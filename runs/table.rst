@@ -234,3 +234,12 @@ router's count of markers. Sign-off's own figures are in the run's record.
      - 0
      - 0 (router and kit deck)
      - 721,768
+   * - 024
+     - memory reset with release 1.2's targets met again (44ce5e6): queue pointers gated, stage balance repair, gap-aware leaf groups, macro output buffers; release-style run in a fresh clone
+     - GDS, whole sign-off: SIGNOFF OPEN (1.1 power goal), 28 passed; every target check passed; extra DRC rules clean
+     - +0.209 (sign-off)
+     - 0.0 (sign-off)
+     - +0.173 / +0.046 (sign-off)
+     - 0
+     - 0 (router and kit deck)
+     - 726,591
