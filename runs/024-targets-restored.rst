@@ -152,6 +152,11 @@ On the same build, afterwards:
 * ``make reset-race``: the clear reaches the 249 registers in front of the SRAMs 0.811 ns after
   ``memory_run`` at the fast corner and 2.144 ns after it at the slow one.
 * ``make picture-routed`` wrote ``runs/routed.png``.
+* ``make selftest-clock-tree`` passed, its new case failing the check at a 0.05 ns slow-corner limit::
+
+     FAIL clock tree: register skew over its limit (ns): func_slow clk 0.375 > 0.05 func_slow hclk 0.109 > 0.05
+
+* CI (``.ci/run`` in a fresh clone of commit 47c1182, empty ``HOME``): 10 passed, 0 failed.
 
 The ECO drills were not run on this layout. Their RTL patches apply to the present RTL, and they last
 ran at commit 5c370a1 on run 023's layout.
