@@ -92,7 +92,7 @@ The chip feeds the block through its own TopMetal2 straps, which must cross the 
 
 The chip's grid has not been drawn yet, so this pitch is an assumption that the chip has to confirm. A coarser grid, or straps that miss some of the block's straps, raises the block's drop above the figure below, which holds for these positions only.
 
-At full load (the workload's load window) a line takes 78.95 mW at the typical corner, 21.94 mW of it in the SRAMs (run 024 sign-off). That is about 66 mA per line at 1.20 V, or 316 mW for the four lines. At idle a line takes 6.86 mW, SRAMs included mW (sign-off's idle-window run on run 024's build).
+At full load (the workload's load window) a line takes 78.95 mW at the typical corner, 21.94 mW of it in the SRAMs (run 024 sign-off). That is about 66 mA per line at 1.20 V, or 316 mW for the four lines. At idle a line takes 6.86 mW, SRAMs included (sign-off's idle-window run on run 024's build).
 
 Clocks and port timing
 ----------------------

@@ -2,7 +2,7 @@
 # (escapes removed). Phase takes the accumulator and the four phase-address copies, table the
 # sine_table outputs, multiply the carry-save words, product the carry-propagate result. The
 # combiner's first register stage is the sum, its second the DAC output. scripts/stage_spread.tcl
-# measures the stages' worst setup slacks; flow/stage_margin.sdc gives them the flow's setup margin.
+# measures the stages' worst setup slacks; flow/stage_balance.tcl gives them the flow's setup margin.
 set ::sample_stages {
   phase    {^g_slot\[[0-9]+\]\.u_slot\.(accumulator|table_index|table_negative)\[[0-9]+\]_reg$}
   table    {^g_slot\[[0-9]+\]\.u_slot\.lookup\[[0-9]+\]\.u_sine_table\.value\[[0-9]+\]_reg$}

@@ -72,7 +72,7 @@ The test command that CI runs is
 
 It runs the model's unit tests, the check that no asynchronously cleared register drives an SRAM pin (`make check-memory-reset-rtl`, with its self-test), `signoff run signoff/dds_line.toml --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with its constraint and supply checks, `signoff run --early` on that database, the floorplan check with its self-test, and a comparison of the committed IR-drop feed points with the grid (with its self-test), and ends with a line of passed and failed counts.
 
-`make signoff THREADS=8` rebuilds every stage from the RTL to GDS and the hand-off views (through `make handoff`, below), runs the whole sign-off and then the project's own target checks (`make check-targets`: idle power, stage spread, sample fanout, reset X, scan shift, the clock tree by branch, the long runs, the spare cells and the SRAM pins' reset on the routed netlist).. Sign-off's idle-window power comes from the same configuration with `-D power_from=idle_start_ns -D power_to=idle_end_ns --only power`. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views`. `make handoff` collects the hand-off views in `build/flow/release/`: the GDS, the abstract LEF with antenna figures on its signal pins, which are the gate and diffusion areas of the cells on each port's net and the metal and cut areas of the net's wiring on each layer (`scripts/lef_antenna.py`, self-test `make check-lef-antenna-selftest`), the netlist with and without supply pins, SPEF at the slow, typical and fast corners, and Liberty and SDC for each mode at each of those corners (the Liberty views without drivers on the ports, since the chip times its own; `flow/timing_model.tcl`), with a `MANIFEST` of their checksums and the commit that built them. The views are not committed. `make power-split`, after `make check-idle-power`, splits the typical-corner power of the idle and load windows by group, unit and kind (`scripts/power_split.tcl`, self-test `make selftest-power-split`). After a change to the power grid, `make power-feeds` writes the IR-drop feed points again (`signoff/power_feeds.toml`, a generated file), and CI's `make check-power-feeds` fails until it is committed.
+`make signoff THREADS=8` rebuilds every stage from the RTL to GDS and the hand-off views (through `make handoff`, below), runs the whole sign-off and then the project's own target checks (`make check-targets`: idle power, stage spread, sample fanout, reset X, scan shift, the clock tree by branch, the long runs, the spare cells and the SRAM pins' reset on the routed netlist). Sign-off's idle-window power comes from the same configuration with `-D power_from=idle_start_ns -D power_to=idle_end_ns --only power`. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `gds`, `views`. `make handoff` collects the hand-off views in `build/flow/release/`: the GDS, the abstract LEF with antenna figures on its signal pins, which are the gate and diffusion areas of the cells on each port's net and the metal and cut areas of the net's wiring on each layer (`scripts/lef_antenna.py`, self-test `make check-lef-antenna-selftest`), the netlist with and without supply pins, SPEF at the slow, typical and fast corners, and Liberty and SDC for each mode at each of those corners (the Liberty views without drivers on the ports, since the chip times its own; `flow/timing_model.tcl`), with a `MANIFEST` of their checksums and the commit that built them. The views are not committed. `make power-split`, after `make check-idle-power`, splits the typical-corner power of the idle and load windows by group, unit and kind (`scripts/power_split.tcl`, self-test `make selftest-power-split`). After a change to the power grid, `make power-feeds` writes the IR-drop feed points again (`signoff/power_feeds.toml`, a generated file), and CI's `make check-power-feeds` fails until it is committed.
 
 ## Metal-only ECOs
 
